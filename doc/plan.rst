@@ -1,0 +1,438 @@
+=====================
+Harbory-SRE plan
+=====================
+
+Harbory-SRE replays captured per-port signal-change logs into the emulator
+interconnect. Eight 64-bit replay ports run at the 1.125 GHz core clock
+(889 ps), and the ports of an alignment group move together, cycle for cycle.
+The block is one flat ASAP7 partition with 16 log-bank SRAMs
+(``fakeram_256x64``), 8 skew-buffer SRAMs (``fakeregfile_64x64``) and about
+50,000 standard cells. The chip carries four instances, one per interconnect
+quadrant. This document is the specification. What is seen at the ports and
+registers is given in the interface specification (``interface.rst``).
+
+Overview
+========
+
+Data moves from north to south. The trace DMA sends 128-bit log beats on the
+fill stream at the north edge. The fill writer stores each beat in its port's
+ring, which is striped over the 16 log banks. Each port's fetch unit reads its
+ring through the bank crossbar into its return buffer. The port's decompressor
+expands the records into replay vectors, and the vectors wait in the port's
+skew buffer. The release unit sends them out on the south edge, advancing all
+ports of a group together.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+   * - Fill writer
+     - ``sre_fill_writer``
+     - 1
+   * - Log bank (wraps ``fakeram_256x64``)
+     - ``sre_log_bank``
+     - 16
+   * - Bank crossbar
+     - ``sre_bank_crossbar``
+     - 1
+   * - Fetch unit and return buffer
+     - ``sre_fetch``
+     - 8
+   * - Decompressor
+     - ``sre_decompressor``
+     - 8
+   * - Skew buffer (wraps ``fakeregfile_64x64``)
+     - ``sre_skew_buffer``
+     - 8
+   * - Release unit
+     - ``sre_release``
+     - 1
+   * - AHB-Lite slave
+     - ``sre_regs``
+     - 1
+   * - Clock-domain crossing
+     - ``sre_cdc``
+     - 1
+   * - Core-side registers
+     - ``sre_core_config``
+     - 1
+   * - Wrappers
+     - ``sre_sync``, ``sre_reset_sync``, ``sre_clock_gate``
+     -
+
+Clocks and resets
+=================
+
+``core_clk`` (889 ps) clocks everything but the register port. ``hclk``
+(4.0 ns) clocks the AHB-Lite slave and the fabric half of the crossing. The
+two are asynchronous. In the ``shift`` mode both run at 10 ns with
+``scan_en`` and ``test_mode`` high.
+
+``core_rst_n`` is asynchronous to both clocks. It is sampled by a two-flop
+synchronizer (``sre_reset_sync``), and assertion as well as release is
+synchronous to ``core_clk``. The synchronizer gives two signals:
+
+* ``quiesce`` asserts one cycle before the core reset and releases with it.
+  It clears the ``fill_ready`` and ``replay_valid`` output flops.
+* ``rst`` is the core reset. Control flops reset synchronously from it, and
+  data flops have no reset.
+
+Because ``fill_ready`` and ``replay_valid`` are registered and drop one cycle
+ahead of the reset, no transfer is taken while the logic behind a port is in
+reset, and the pins never change between clock edges. A beat or vector
+transferred in the cycle before ``fill_ready`` or ``replay_valid`` drops is
+part of the traffic that the reset then discards. ``core_clk`` must run while
+``core_rst_n`` is low, and ``core_rst_n`` must stay low for at least 4 core
+cycles. Reset takes effect 3 cycles after ``core_rst_n`` falls and ends 3
+cycles after it rises. In ``test_mode`` the synchronizer is bypassed, so
+``core_rst_n`` drives both signals directly and the tester controls reset.
+
+``hresetn`` is released synchronously to ``hclk`` by the AHB-Lite fabric, so
+the fabric domain uses it as a synchronous reset and times it as an input.
+The slave takes an access in the first cycle after ``hresetn`` rises.
+
+Ring and bank mapping
+=====================
+
+Each port owns a ring of 512 64-bit words (4 KB), so the 8 rings fill the
+32 KB of the 16 banks. Word ``w`` of port ``p`` lives in bank
+``(w + 2p) mod 16`` at row ``{p, w[8:4]}``. Pointers are 10 bits wide, the
+ring index and a wrap bit.
+
+A fill beat writes two consecutive words at the port's write pointer, which is
+always even. ``fill_data[63:0]`` is word ``w`` in bank ``2k`` and
+``fill_data[127:64]`` is word ``w + 1`` in bank ``2k + 1``, so a beat writes
+exactly one bank pair ``k``. The rotation by ``2p`` spreads round-robin beats
+with equal pointers over all eight pairs.
+
+Three pointers describe a ring:
+
+* the write pointer, advanced by 2 when a beat is written into the banks;
+* the read pointer, the next word that the fetch unit requests;
+* the free pointer, the next word whose read has not yet been granted.
+
+A word counts as free once its read has been granted, not when its request
+enters the request register. This is safe because the bank serves commands in
+grant order: a fill write granted after the read of the same word reaches the
+SRAM after it. A beat is written into its ring only while the ring has at
+least two free words (write pointer minus free pointer at most 510).
+
+Record format
+=============
+
+A record is a 16-bit cycle delta (little endian), an 8-bit changed-byte mask,
+and then one byte for each set mask bit, lowest lane first. Records are packed
+into the ring's bytes with no padding, byte 0 of a word being bits 7:0, and a
+record may span up to three words and the ring wrap. A record is 3 to 11 bytes
+long.
+
+The vector of a port is zero after a restart. A record with delta ``d``
+repeats the current vector for ``d - 1`` replay cycles and then applies the
+changed bytes in the ``d``-th cycle: byte lane ``i`` takes the next data byte
+where mask bit ``i`` is set. A mask of zero gives a pure wait. Delta runs from
+1 to 65535. A delta of 0 is a format error: the record is replayed as delta 1,
+and the port's bit in ``FORMAT_ERROR`` is set until the port is restarted.
+
+Read path
+=========
+
+A read moves through a fixed pipeline of seven registers after the request
+register. Every bank has the same stages, so the farthest bank sets the
+latency for all of them.
+
+.. list-table:: Read pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Register (edge)
+     - Unit and place
+   * - R0
+     - port request register (0); arbitration and grant in cycle 0
+     - fetch unit (port band), arbiter in the crossbar (spine)
+   * - R1
+     - bank command register (1)
+     - log bank (bank channel)
+   * - R2
+     - SRAM input register (2)
+     - SRAM
+   * - R3
+     - bank read-data register (3)
+     - log bank (bank channel)
+   * - R4
+     - half-field selection, 8 banks to one per port (4)
+     - crossbar (spine)
+   * - R5
+     - west/east selection per port (5)
+     - crossbar (spine, south end)
+   * - R6
+     - transport register (6)
+     - crossbar (port band)
+   * - R7
+     - return-buffer entry written (7)
+     - fetch unit
+
+The read latency from the request register to the return buffer is exactly 7
+cycles from the grant. A request that loses arbitration stays in R0 and its
+latency grows by the wait. The fetch unit checks by assertion that every
+granted read lands exactly 7 cycles later.
+
+The fetch unit issues at most one read a cycle, in ring order, while it holds
+a return-buffer credit. A return-buffer entry is allocated when a request
+enters R0 and freed when the decompressor takes the word, at the earliest in
+the cycle in which it lands. The credit returns to the fetch unit in that same
+cycle, so an entry can be reused every 8 cycles, and ``RETURN_DEPTH`` entries
+give a peak fetch of ``RETURN_DEPTH``/8 words a cycle, capped at one.
+
+Bank arbitration
+================
+
+Each bank has one arbiter. Its requesters are the eight ports' R0 requests
+that map to the bank and the fill writer's writes to the bank's pair.
+
+* Reads of one bank are served round robin over the ports. The pointer moves
+  past the port just served.
+* A fill beat needs both banks of its pair in the same cycle.
+* Fill writes normally take a pair only in a cycle with no read of either
+  bank, so a read never waits for the fill.
+* When the fill FIFO holds two or more beats, the oldest beat takes its pair
+  ahead of any read. The reads of that pair wait in R0 for one cycle.
+
+The priority rule keeps the fill stream at full rate. Without it, the eight
+ports in a run of delta-1 records can hold one bank for about seven successive
+cycles, the fill FIFO backs up behind the oldest beat, and ``fill_ready``
+drops. The fill input takes at most one beat a cycle, so those cycles are never
+won back. With the rule, a read can lose a cycle to the fill, which the return
+buffer recovers when ``RETURN_DEPTH`` exceeds 8.
+
+Fill writer
+===========
+
+``fill_valid``, ``fill_port`` and ``fill_data`` are registered at the north
+pins. The input register feeds a 4-beat FIFO. ``fill_ready`` comes from a flop
+that is high while the FIFO and the input register leave at least two entries
+free. A transfer happens at a clock edge where ``fill_valid`` and
+``fill_ready`` are both high.
+
+Each cycle the writer offers the oldest beat and, when it goes to another pair,
+the second-oldest beat. Both are written in order: the second beat is written
+only with the first. A beat is written only while its ring has two free words
+(four when both offered beats go to one port). The port's write pointer
+advances by 2 for each beat written and is seen by the fetch unit in the next
+cycle. A beat whose ring has no space holds the FIFO, and so the whole fill
+stream. ``FILL_HOLD`` shows, for each port, that the oldest beat is waiting for
+space in that port's ring.
+
+Trace DMA
+---------
+
+``fill_ready`` is one line for eight rings, so a beat for a full ring holds
+every port. The trace DMA must therefore send the beats of all ports in order
+of need. The need time of a beat is the replay cycle in which the wait of the
+first record that starts in the beat, or continues into it, begins. Beats are
+sent in non-decreasing need time across ports. A long delta therefore travels
+ahead of the dense traffic of other ports that replays during its wait. A beat
+of a port in a group that has not started has need time zero, so a group is
+preloaded before the traffic of groups that run.
+
+Under this order a ring is full only while its port is ahead of the replay by
+4 KB. The held stream then waits for that port to replay, which it does,
+because every beat that its group needs earlier was sent earlier.
+
+Decompressor
+============
+
+The decompressor takes words from the head of the return buffer into a byte
+window of 24 bytes, at most one word a cycle, and parses one record a cycle
+when the whole record is in the window. Parsing takes two stages: the first
+cuts the record out of the window and shifts the window by the record length
+``3 + popcount(mask)``; the second expands the changed bytes into the running
+vector.
+
+Its output is a skew-buffer entry ``{hold, vector}``. The entry means: show the
+current vector for ``hold`` more replay cycles, then show ``vector`` for one
+cycle. ``hold`` is 4 bits, so an entry carries 1 to 16 replay cycles. A record
+with delta ``d`` of at most 16 gives one entry with ``hold = d - 1``. A longer
+delta is split: entries ``{15, current vector}`` carry 16 cycles each, and the
+last entry carries the rest with the new vector. One entry is written a cycle,
+so a wait refills the skew buffer up to 16 times faster than the release drains
+it.
+
+The hold count is what lets the skew buffer recover during replay. Without it,
+the decompressor and the release both move one vector a cycle, so a deficit
+built up in a burst of heavy records is never won back while the group runs.
+
+Skew buffer
+===========
+
+Each port's skew buffer is a FIFO of 64 entries in its ``fakeregfile_64x64``
+(the vectors) and a flop array (the 4-bit hold counts), with the head entry
+prefetched into registers so that the release never waits for an SRAM read.
+The SRAM is never read at an address written in the same cycle. When the FIFO
+is empty or holds only the prefetched entries, a new entry is written straight
+into the prefetch registers (bypass), and the SRAM is used only once the
+prefetch stage is full. ``entry_ready`` is low while the buffer holds 64
+entries or more.
+
+The skew buffer gives the release two registered flags, both net of the
+port's own ``advance_q`` in the cycle they are computed:
+
+* ``ne_q``, at least one replay cycle held;
+* ``ne2_q``, at least two replay cycles held (two entries, or a head entry
+  with a nonzero hold).
+
+An advance consumes one replay cycle. If the head entry's hold is nonzero, the
+output register keeps its vector and the hold counts down. Otherwise the head
+vector moves into the output register and the next entry becomes the head.
+
+Release
+=======
+
+Each port belongs to one alignment group, given by its 3-bit field in
+``GROUP``. A group releases only while its run bit is set.
+
+* In cycle t, ``replay_ready[p]`` is registered at the south edge
+  (``ready_q``), beside ``ne_q`` and ``ne2_q`` of every skew buffer.
+* In cycle t+1, for every port p, the release unit computes the AND over the
+  ports of p's group of ``ready_q`` and the right flag, with the group's run
+  bit, and registers it as ``advance_q[p]``. The right flag is ``ne2_q`` for a
+  port that the previous decision advanced, since that move is not yet visible
+  at the skew buffer, and ``ne_q`` otherwise.
+* In cycle t+2 each advanced port moves its head into its output register.
+* In cycle t+3 ``replay_valid[p]`` is high.
+
+The replay port is a valid/ready interface with a ready latency of 3 cycles.
+The engine asserts ``replay_valid[p]`` in cycle t only if ``replay_ready[p]``
+was high in cycle t-3, and the lane takes every valid vector. All ports of a
+group assert valid in the same cycles, so a stall on one port holds the whole
+group. ``replay_data[p]`` keeps the current vector while valid is low.
+
+Fill-to-replay latency
+======================
+
+With the block idle, the group running and its skew buffer empty, a beat
+transferred at edge n is followed by these registers:
+
+.. list-table:: Idle fill-to-replay pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - n
+     - fill input register
+   * - n+1
+     - fill FIFO entry
+   * - n+2
+     - bank write command (R1) and write pointer
+   * - n+3
+     - request register (R0) of the first word
+   * - n+4 to n+10
+     - read stages R1 to R7 (return buffer)
+   * - n+11
+     - decompressor window
+   * - n+12
+     - parsed record
+   * - n+13
+     - skew-buffer entry from the decompressor
+   * - n+14
+     - skew-buffer prefetch register, ``ne_q``
+   * - n+15
+     - ``advance_q``
+   * - n+16
+     - output register: ``replay_valid`` high
+
+So ``replay_valid`` is first sampled high at edge n+17 for a first record that
+lies in the beat's even word, and at edge n+18 for one that ends in the odd
+word, whose request follows one cycle later. Of the 17 cycles, 7 are the read
+and 10 are fixed stages outside it. These numbers hold for every bank and
+every port.
+
+Register port and crossing
+==========================
+
+The AHB-Lite slave (``sre_regs``) lives in the ``hclk`` domain and serves
+fabric-side registers with zero wait states. Core-side registers live in
+``sre_core_config`` in the core domain. An access to one of them crosses by a
+toggle handshake (``sre_cdc``):
+
+* The fabric side holds the command (write, address, data) stable and flips
+  its request toggle.
+* The core side synchronizes the toggle, executes the command in one cycle,
+  holds the response (OKAY or ERROR, read data) stable and flips its
+  acknowledge toggle.
+* The fabric side synchronizes the acknowledge, completes the AHB transfer
+  with the held response and releases ``hreadyout``.
+
+Each domain's reset state crosses to the other through ``sre_sync``, and a
+toggle is realigned to its partner while the other side is in reset, so that
+no command is replayed, lost or invented.
+
+* After a core reset, the core side copies the synchronized request toggle
+  into its acknowledge toggle for 4 cycles without executing, and reports
+  each such acknowledge as ERROR. Only then does it raise ``core_ready``.
+  A held command is therefore never executed again after a core reset,
+  however short.
+* While ``core_ready`` is low on the fabric side, a core-side access completes
+  at once with an ERROR response and issues nothing. A new command is issued
+  only when ``core_ready`` is high and the acknowledge equals the request.
+* A fabric reset sets the request toggle to 0. The core side copies the
+  request toggle into its acknowledge toggle without executing while it sees
+  the fabric in reset. After ``hresetn`` rises, the fabric side waits 3
+  ``hclk`` cycles before it issues a core-side command, so the core has seen
+  the reset end first. A fabric-side access in that first cycle has no wait.
+* While the fabric is in reset, replay continues with the configuration the
+  core holds.
+
+Core-side configuration that changes replay (group numbers, ring start) is
+accepted only for ports whose group is stopped. A write that would change a
+running port is not applied and completes with ERROR. Start and stop change
+only the run bits.
+
+Restart
+=======
+
+Writing ``RING_START[p]`` restarts port p. It is accepted only while the
+group of p is stopped and no restart of p is in progress. A restart:
+
+* sets the write, read and free pointers of p to the written start (even);
+* discards the fill beats of p that are in the input register or the FIFO;
+* stops the fetch of p for 8 cycles, discards the reads of p in flight and
+  empties its return buffer;
+* empties the decompressor's window, clears its format-error flag and sets
+  the running vector to zero;
+* empties the skew buffer and sets the output vector to zero.
+
+Start and stop only set and clear run bits. A group that is stopped and
+started again resumes where it stopped. The trace DMA must send no beat for p
+between the write of ``RING_START[p]`` and its response.
+
+Scan and clock gating
+=====================
+
+The design has full scan. After the floorplan every flop but the two
+reset-synchronizer flops is swapped to a scan flop (``SDFH``, which has only
+an inverted output, so chains invert), and chains are stitched by location
+after the first global placement. Chains 0 to 6 are on ``core_clk`` and chain
+7 on ``hclk``, so no chain mixes the clocks, and no chain ends on the first
+stage of a synchronizer. The scan ports stand in the RTL with ``scan_out``
+tied low until stitching.
+
+Clock gates are the kit's ICG cell inside ``sre_clock_gate``, with its test
+enable on ``scan_en``. Wide registers that load under an enable are gated:
+return-buffer entries, fill FIFO entries, the decompressor's window and the
+skew buffer's prefetch and output registers.
+
+Throughput
+==========
+
+A port delivers one vector a cycle while its log averages 16 bits or less per
+vector, which is the fill stream of 128 bits a cycle shared by eight ports.
+Buffered incompressible records (11 bytes each) replay at 8 vectors per 11
+cycles, which needs one word a cycle, so ``RETURN_DEPTH`` is at least 8.
+
+The sustained workload of the testbench belongs to this class: all eight ports
+replay logs of 16 bits or less per vector, a round-robin trace DMA sends beats
+at full rate in order of need, and the rings start at equal pointers. It
+contains stretches of delta-1 records with up to eight changed bytes, which
+the skew buffer absorbs and recovers in the waits that follow.
