@@ -436,3 +436,123 @@ replay logs of 16 bits or less per vector, a round-robin trace DMA sends beats
 at full rate in order of need, and the rings start at equal pointers. It
 contains stretches of delta-1 records with up to eight changed bytes, which
 the skew buffer absorbs and recovers in the waits that follow.
+
+Floorplan
+=========
+
+The outline follows the synthesized cell count. The macros take
+13,109 um2: 16 log banks of 16.72 x 42.00 um (11,236 um2) and 8 skew buffers
+of 8.36 x 28.00 um (1,873 um2). The first plan put the standard cells, with
+scan, clock tree and repair, at about 8,200 um2, so 21,300 um2 at 54%
+starting utilization gives a core of about 39,500 um2, near 218 x 181 um at
+1.2:1. The outline is computed by the floorplan script from the synthesized
+area and is fixed at RTL freeze.
+
+* North band: the fill input registers under the ``fill_`` pins and the fill
+  writer at the centre.
+* Bank field: two blocks of eight banks, two rows of four, west and east of
+  a central spine. Banks stand in mirrored pairs (MY beside R0), so that each
+  pair's pins face one shared vertical channel, which holds the two banks'
+  command and read-data registers. No macro is rotated, since the pins are on
+  horizontal M4.
+* Spine: the bank arbiters and the read-data crossbar between the two bank
+  blocks, so that no bank output travels more than half the width.
+* Port band: fetch units, return buffers and decompressors, port 0 in the
+  west to port 7 in the east, each above its own replay pins.
+* South band: the 8 skew buffers, one per port slice, the release unit at the
+  centre, and the output and ``ready_q`` registers at the south pins.
+* West: the AHB-Lite pins, the register port and the crossing, ``core_clk``
+  at the middle of the edge, ``hclk``, the resets and scan.
+
+Signals are routed on M1 to M7. M8 and M9 carry power only.
+
+Clock tree
+==========
+
+``core_clk`` enters at the middle of the west edge. A trunk on M6 and M7
+with a double-width, double-spacing rule runs to the spine, and a balanced
+tree covers the four quadrants of the bank field and the two bands. The 24
+SRAM clock pins hang on the register tree, not on a separate macro tree, so
+that the banks see the same insertion as the registers around them.
+Insertion delay is at most 350 ps from the block pin to every flop and SRAM
+clock pin, and skew at most 80 ps. At about 300 um from the pin to the far
+corner, a tree of large buffers with clock wires on M5 was estimated at about
+310 ps. ``hclk`` has a small tree of its own on the west side.
+
+Power grid and IR drop
+======================
+
+The grid has M1 rails, M5 and M6 straps, and an M8/M9 mesh for power only.
+Each SRAM's M4 supply stripes are joined by M5 straps over the macro. The
+static IR analysis feeds the M9 mesh at the chip's bump sites over the block:
+one VDD and one VSS bump per 50 x 50 um, staggered, so that each rail has a
+bump every 50 um in both directions. Each log bank counts 1.5 mW and each
+skew buffer 1.0 mW, on top of the standard cells' power from the sustained
+workload. The block's share of the drop is 3% per rail. The chip's bumps and
+package are outside this budget, since the drops of the levels add.
+
+Timing budgets
+==============
+
+At SS, 0.63 V and 100 C, with 5% OCV on data and clock paths, 25 ps setup
+uncertainty, skew between quadrants and a scan flop, about 650 ps of logic
+and wire remain in each 889 ps cycle. SRAM paths lose 240 ps to the derated
+clock-to-output (218 ps plus 10%) and 55 ps to setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget and risk
+   * - Read-data crossbar, R3 to R7
+     - farthest bank to farthest port, about 300 um, in three stages
+   * - Request and grant, R0
+     - fetch unit to bank arbiter and back to the bank channel, about 360 um,
+       the tightest control loop
+   * - Decompressor parse
+     - one record a cycle: mask popcount, shift and refill of the window
+   * - Release loop
+     - ``ready_q`` and the skew flags fan in across the south edge and
+       ``advance_q`` is broadcast back, about 300 um of wire
+   * - Fill inputs and ``fill_ready``
+     - 889 - 355 - 25 = about 509 ps inside the block, registered at the
+       north pins
+   * - Replay outputs
+     - 889 - 490 - 25 = about 374 ps from the output register to the south pin
+   * - ``replay_ready``
+     - 889 - 445 - 25 = about 419 ps to ``ready_q``
+
+External budgets count from the mean clock arrival at the registers, because
+the trace DMA and the lane muxes are built to the same insertion delay.
+Minimum delays are 0.
+
+Port drivers and loads
+======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Driver or load
+     - Reason
+   * - Every data input
+     - driven by a ``BUFx4`` (LVT)
+     - a registered output of the neighbouring block through a modest
+       repeater, as the trace DMA, the lane muxes and the fabric are built
+   * - Every output
+     - 10 fF
+     - a receiving flop or repeater and up to about 50 um of wire at the
+       boundary
+   * - ``core_clk``, ``hclk``
+     - driven by a ``BUFx4`` (LVT)
+     - the chip's clock spine ends in a buffer at the block pin
+
+Shift mode
+==========
+
+In the ``shift`` mode both clocks run at 10 ns, and ``scan_en`` and
+``test_mode`` are held high. ``scan_in`` and the functional inputs have an
+input budget of 4.0 ns and ``scan_out`` and the functional outputs an output
+budget of 4.0 ns, which leaves the tester 60% of the period for its own
+pin timing and wiring. The shift paths are short flop-to-flop hops, so hold,
+not setup, is the concern in this mode.

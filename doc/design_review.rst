@@ -1,0 +1,178 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each fault below was shown with
+a worked case, and the specification (``plan.rst``) carries the fix. The
+runs named in the last column are runs of the top-level testbench
+(``+test=NAME``), the protocol models (``make model``) or flow runs recorded
+under ``runs/``.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - Fill writes won every bank and a word's bank did not depend on its
+       port. With all rings at word 0 and a round-robin DMA at full rate, the
+       eight beats of a round hit one bank pair for 8 cycles. A port in a run
+       of delta-1 records with five changed bytes catches the fill front and
+       then gets 2 words per 8 cycles, so the sustained rate falls to 0.65 to
+       0.94.
+     - high
+     - Reads win a bank unless the fill FIFO backs up. The fill writer has a
+       4-beat FIFO and writes up to two beats a cycle to different pairs.
+       Word w of port p is in bank (w + 2p) mod 16.
+     - ``workload`` (round-robin DMA at full rate from equal pointers, heavy
+       delta-1 stretches) and ``adversarial_fill``; each prints its figure and
+       the lowest skew-buffer level
+   * - 2
+     - ``ne_q`` could not see advances in flight. A port holding one vector
+       with every lane ready gets ``advance_q`` in three successive cycles on
+       flags that still show one vector, and sends empty or repeated vectors
+       while its group moves on.
+     - high
+     - Each skew buffer sends ``ne_q`` and ``ne2_q``, net of its own
+       ``advance_q``, and the release uses ``ne2_q`` for a port that its
+       previous decision advanced.
+     - ``starved_port``; the alignment check in every run; the release model
+       and its variant without ``ne2_q``, which must fail
+   * - 3
+     - One ``fill_ready`` serves eight rings. A port on delta-65535 waits
+       fills its ring after about 2,050 cycles of round-robin beats, and its
+       next beat holds the stream for every other port for about 350,000
+       cycles; if it shares a group with the starved ports, the block
+       deadlocks.
+     - high
+     - The specification states the trace DMA's side (beats in order of need
+       across ports), and ``FILL_HOLD`` shows, per port, a full ring holding
+       the fill.
+     - ``long_delta``: the delta-65535 port alone in its group and in the
+       others' group, a preloading group beside a running one; the ring model
+       with the fill held by a full ring
+   * - 4
+     - The toggle handshake replayed or lost a command after a reset of one
+       domain alone: a core reset after an odd number of core-side writes
+       replays the last START, after an even number it leaves the group
+       stopped, and a fabric reset flips the request toggle and applies stale
+       data.
+     - high
+     - Each domain's reset state crosses through ``sre_sync``, and a toggle
+       is realigned to its partner while the other side is in reset, with the
+       realignment answered as ERROR.
+     - ``core_reset`` after an odd and an even number of core-side writes,
+       ``fabric_reset`` with both toggles at 1, and a core-side AHB write in
+       the first cycle after each reset
+   * - 5
+     - Transfers at the reset edges. ``core_rst_n`` falling mid-cycle with
+       ``fill_valid`` and ``fill_ready`` high gives the DMA a transfer that
+       the reset drops. A two-flop release of ``hresetn`` loses an AHB access
+       in the first cycle after reset.
+     - medium
+     - Core reset assertion is synchronized and ``fill_ready`` and
+       ``replay_valid`` drop one cycle ahead of it (see case 6 of the second
+       review). ``hresetn``, released synchronously by AHB-Lite, is a
+       synchronous reset timed as an input.
+     - ``core_reset`` asserted mid-cycle during full-rate fill and replay;
+       ``fabric_reset`` with an access in the first ``hclk`` cycle
+   * - 6
+     - ``RETURN_DEPTH`` was picked by closeness to the cell estimate alone,
+       and depths 6 and 7 cannot reach 8 vectors per 11 cycles.
+     - medium
+     - The depth lies within 8 to 10, each of which serves because an entry
+       above 8 wins back a cycle lost to a collision or to the fill, and the
+       depth nearest the estimate is set.
+     - First-synthesis run record with cell count, area and both throughput
+       figures at depths 8, 9 and 10
+   * - 7
+     - The fill writer's space check is safe only if a word counts as free
+       once its read is granted. Counted at R0, a read waiting behind another
+       port can see its word overwritten.
+     - medium
+     - Stated in the specification: the free pointer advances on the grant.
+     - Ring model (ownership invariant); ``ring_corners`` with rings held
+       full while reads collide
+   * - 8
+     - The AHB input count was 51; it is 52.
+     - low
+     - Corrected.
+     - None needed
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - The skew buffer never refilled during replay. A log of 64 delta-1
+       records with eight changed bytes and one wait of delta 290 averages
+       15.98 bits per vector, yet the burst costs 21 vectors that a
+       one-vector-a-cycle decompressor never wins back, and the rate settles
+       near 0.94.
+     - high
+     - Skew-buffer entries carry a 4-bit hold count, so one entry covers up
+       to 16 replay cycles and a wait refills the buffer up to 16 times faster
+       than the release drains it.
+     - ``workload`` contains this log
+   * - 2
+     - Beats sent in replay-time order deadlock a group on a long delta: the
+       record with delta 10,000 of port 0 is sent after 20,000 bytes of its
+       dense partner, whose ring fills and holds the stream ahead of it.
+     - high
+     - The need time of a beat is the replay cycle in which the wait of its
+       first record begins, so a long delta is sent ahead of the traffic that
+       replays during its wait.
+     - ``long_delta`` with a long delta beside a dense port in one group
+   * - 3
+     - Reads that always win cost fill cycles that cannot be recovered: eight
+       ports in delta-1 bursts hold one bank for about seven cycles, the
+       oldest beat waits, ``fill_ready`` drops, and replay later falls below
+       one vector a cycle.
+     - high
+     - The oldest beat takes its pair ahead of reads once the FIFO holds two
+       beats. A read then waits one cycle, which a return buffer deeper than
+       8 recovers.
+     - ``workload`` contains the pattern; ``adversarial_fill``
+   * - 4
+     - Start, stop and pointer writes left prefetched data undefined: a second
+       run after new pointers replays old vectors and parses after leftover
+       bytes, or a first start clears the running vector.
+     - medium
+     - A restart, written through ``RING_START[p]`` while the group is
+       stopped, discards the port's queued beats, reads in flight, buffered
+       words and entries, and clears the running vector. Start and stop
+       change only the run bits.
+     - ``ahb`` (restart with a 0x55 log and a delta-200 record)
+   * - 5
+     - A core reset of 3 ns between two ``hclk`` edges is missed by the
+       fabric, whose request toggle stays at 1, and the core executes the held
+       command again.
+     - high
+     - The core side realigns its acknowledge to the synchronized request for
+       4 cycles after its own reset, answering ERROR, before it raises
+       ``core_ready``, whether or not the fabric saw the reset.
+     - ``core_reset`` with a 3 ns pulse
+   * - 6
+     - The raw asynchronous reset changed ``fill_ready`` and ``replay_valid``
+       inside the receivers' setup windows, so part of a group could take
+       the last vector.
+     - high
+     - Reset assertion is synchronized as well as its release. The output
+       flops drop at a clock edge one cycle before the logic enters reset.
+     - ``core_reset`` asserted mid-cycle during full-rate fill and replay
