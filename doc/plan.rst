@@ -192,7 +192,7 @@ Each bank has one arbiter. Its requesters are the eight ports' R0 requests
 that map to the bank and the fill writer's writes to the bank's pair.
 
 * Reads of one bank are served round robin over the ports. The pointer moves
-  past the port just served.
+  past the port just served, and after reset port 0 is served first.
 * A fill beat needs both banks of its pair in the same cycle.
 * Fill writes normally take a pair only in a cycle with no read of either
   bank, so a read never waits for the fill.
@@ -212,17 +212,23 @@ Fill writer
 ``fill_valid``, ``fill_port`` and ``fill_data`` are registered at the north
 pins. The input register feeds a 4-beat FIFO. ``fill_ready`` comes from a flop
 that is high while the FIFO and the input register leave at least two entries
-free. A transfer happens at a clock edge where ``fill_valid`` and
-``fill_ready`` are both high.
+free. The input register counts as full whenever ``fill_ready`` was high, so
+the next value is high when the FIFO's next count plus the current
+``fill_ready`` is at most 3. The stream keeps full rate while the FIFO holds
+two beats or fewer. A transfer happens at a clock edge where ``fill_valid``
+and ``fill_ready`` are both high.
 
 Each cycle the writer offers the oldest beat and, when it goes to another pair,
 the second-oldest beat. Both are written in order: the second beat is written
 only with the first. A beat is written only while its ring has two free words
 (four when both offered beats go to one port). The port's write pointer
 advances by 2 for each beat written and is seen by the fetch unit in the next
-cycle. A beat whose ring has no space holds the FIFO, and so the whole fill
-stream. ``FILL_HOLD`` shows, for each port, that the oldest beat is waiting for
-space in that port's ring.
+cycle. The writer sees the free pointer two cycles late, through a registered
+difference of the write and free pointers. A late view only underestimates
+the space, and a ring still fills to all 512 words. A beat whose ring has no
+space holds the FIFO, and so the whole fill stream. ``FILL_HOLD`` shows, for
+each port, that the oldest beat is waiting for space in that port's ring. It
+is registered from the offer, so it follows the FIFO by two cycles.
 
 Trace DMA
 ---------
