@@ -1,0 +1,18 @@
+ifndef TOOLS_MK
+TOOLS_MK := 1
+
+# SYNTHESIS
+# gatesyn runs the synthesis script with the output folder as its argument.
+SYNTHESIS ?= gatesyn
+synthesize = $(SYNTHESIS) tools/synth.tcl $(1)
+
+# LAYOUT
+# laypnr runs the OpenROAD scripts of flow/ and exits non-zero on the first Tcl error.
+LAYOUT ?= laypnr
+run_layout = $(LAYOUT) -exit $(1)
+
+# SIMULATION AND EQUIVALENCE
+SIMULATOR ?= poppy
+EQUIVALENCE ?= eqcheck
+
+endif
