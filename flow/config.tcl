@@ -1,0 +1,89 @@
+# PLATFORM
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set lef_dir [file join $platform_dir lef]
+set lib_dir [file join $platform_dir lib NLDM]
+
+set design_top harbory_sre
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Threshold flavours, by the letter of the library names (L = LVT, R = RVT, SL = SLVT).
+set vt_flavours {L R}
+
+set tech_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+set cell_lefs {}
+foreach vt $vt_flavours {
+  lappend cell_lefs [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+
+set log_bank_master fakeram_256x64
+set skew_buffer_master fakeregfile_64x64
+set macro_masters [list $log_bank_master $skew_buffer_master]
+set macro_lefs [lmap name $macro_masters { file join $lef_dir $name.lef }]
+
+# LIBERTY
+# Macros come last, because the first library sets the units (ps and fF).
+proc corner_libs {corner} {
+  global lib_dir vt_flavours macro_masters
+  set libs {}
+  foreach vt $vt_flavours {
+    lappend libs [file join $lib_dir asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz]
+    lappend libs [file join $lib_dir asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz]
+    lappend libs [file join $lib_dir asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz]
+    lappend libs [file join $lib_dir asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib]
+    lappend libs [file join $lib_dir asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz]
+  }
+  foreach name $macro_masters {
+    lappend libs [file join $lib_dir $name.lib]
+  }
+  return $libs
+}
+set slow_libs [corner_libs SS]
+
+# SYNTHESIS
+# DFFHQx4 has no scan twin, and the scan swap only knows DFFHQNx1..3.
+# Negative-edge flops, latches, scan flops and clock gates are never inferred.
+set synth_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQ* DHLx* DLLx* SDF* ICG*
+}
+
+# FLOORPLAN
+set core_utilization 0.54
+set core_aspect 1.2                 ;# width over height
+# Clock tree, hold and timing repair are expected to add this share to the scan netlist.
+set placement_growth 0.10
+set core_margin 2.16                ;# die edge to core, in um
+
+set macro_halo 1.08                 ;# placement keep-out around every macro
+set bank_channel 10.80              ;# shared pin channel of a mirrored bank pair
+set pair_gap 2.16                   ;# backs of two neighbouring bank pairs
+set bank_row_gap 2.16               ;# between the two bank rows of a block
+set side_column 6.48                ;# west and east core edges to the bank blocks
+set least_spine 10.80
+set least_port_band 21.60
+set north_share 0.25                ;# fill band, as a share of the height that the macro rows leave
+set south_margin 1.08               ;# skew buffers to the south core edge
+set macro_step 2.16                 ;# rows (0.27) and M4 tracks (0.048) meet every 2.16 um
+set macro_column 0.432              ;# sites (0.054) and M5 tracks (0.048) meet every 0.432 um
+
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_length 0.480
+
+# PLACEMENT
+set place_density 0.62
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* ICG*}
+set min_route_layer M2
+set max_route_layer M7
+
+# SCAN
+set scan_chain_count 8
+set fabric_chain 7                  ;# the hclk chain
+# Flops that stay out of the chains: the first stage of every sre_sync, so that nothing but its second stage reads it,
+# and both flops of the core reset synchronizer, whose first flop samples the asynchronous pin. Matched against the
+# flat instance names.
+set unscanned_flops {\.first_stage\$|^u_core_reset\.reset_sync_(first|second)\$}
