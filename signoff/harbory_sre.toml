@@ -32,3 +32,37 @@ reason = "scan flops and chains are inserted after the floorplan; functional mod
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.fab_req_toggle", "u_cdc.fab_in_reset", "u_cdc.core_ack_toggle", "u_cdc.core_ready"]
+reason = "request and acknowledge toggles and each domain's ready or in-reset flag, one bit each, into sre_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.fab_cmd_*", "u_cdc.core_resp_*"]
+reason = "command and response fields held stable from before their toggle flips until the partner's toggle answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the asynchronous core reset pin reaches only the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "in test_mode the reset synchronizer is bypassed so that the tester drives the core reset directly"
