@@ -252,9 +252,15 @@ Decompressor
 The decompressor takes words from the head of the return buffer into a byte
 window of 24 bytes, at most one word a cycle, and parses one record a cycle
 when the whole record is in the window. Parsing takes two stages: the first
-cuts the record out of the window and shifts the window by the record length
-``3 + popcount(mask)``; the second expands the changed bytes into the running
-vector.
+cuts the record out of the window and advances the window's head by the
+record length ``3 + popcount(mask)``; the second expands the changed bytes
+into the running vector. A word moves into the window when at most 16 bytes
+remain after this cycle's parse, so behind a held entry the decompressor
+absorbs one entry, one parsed record and 24 window bytes. A word is taken only
+while the skew buffer is ready, which keeps ``rb_pop`` off the window's own
+loop. The format-error flag is set at the edge where the delta-0 record is
+parsed, one cycle before its entry. The running vector is zero after a
+restart and after a core reset.
 
 Its output is a skew-buffer entry ``{hold, vector}``. The entry means: show the
 current vector for ``hold`` more replay cycles, then show ``vector`` for one
