@@ -181,7 +181,8 @@ granted read lands exactly 7 cycles later.
 The fetch unit issues at most one read a cycle, in ring order, while it holds
 a return-buffer credit. A return-buffer entry is allocated when a request
 enters R0 and freed when the decompressor takes the word, at the earliest in
-the cycle in which it lands. The credit returns to the fetch unit in that same
+the cycle in which it lands. A word granted in cycle g is written at edge g+7
+and is visible at the head of the return buffer in cycle g+7. The credit returns to the fetch unit in that same
 cycle, so an entry can be reused every 8 cycles, and ``RETURN_DEPTH`` entries
 give a peak fetch of ``RETURN_DEPTH``/8 words a cycle, capped at one.
 
@@ -284,8 +285,10 @@ prefetched into registers so that the release never waits for an SRAM read.
 The SRAM is never read at an address written in the same cycle. When the FIFO
 is empty or holds only the prefetched entries, a new entry is written straight
 into the prefetch registers (bypass), and the SRAM is used only once the
-prefetch stage is full. ``entry_ready`` is low while the buffer holds 64
-entries or more.
+prefetch stage is full. An entry moves from the decompressor at an edge where
+``entry_valid`` and ``entry_ready`` are both high. ``entry_ready`` is a
+register, low while the buffer holds 64 entries, counting the two prefetch
+registers and an SRAM read in flight, so the SRAM itself holds at most 62.
 
 The skew buffer gives the release two registered flags, both net of the
 port's own ``advance_q`` in the cycle they are computed:
