@@ -270,12 +270,16 @@ Where requests meet
        states; a core-side access answers after at least 3 wait cycles and
        the handshake.
    * - First AHB access after ``core_rst_n`` rises
-     - A core-side access answers ERROR until ``LINK.core_ready`` is 1, which
-       happens within 4 core cycles plus the two-flop synchronizer after the
-       core reset ends. After that, core-side accesses complete normally
-       with reset values.
+     - The fabric sees ``core_ready`` through a two-flop synchronizer, so a
+       core-side access in the first ``hclk`` cycles after the reset can have
+       either outcome: ERROR and not applied, or OKAY and applied once, to
+       the reset values. Which one depends on the phase of the two clocks.
+       Once ``LINK.core_ready`` reads 1, core-side accesses complete
+       normally. ``core_ready`` rises 4 core cycles after the core reset
+       ends.
    * - A command pending when the core resets
-     - Completes with ERROR and is not executed, then or later.
+     - Completes with ERROR and is not executed, then or later. A command is
+       executed exactly when its response is OKAY.
    * - Fill beat transferred in the cycle before ``fill_ready`` drops for a
        core reset
      - Taken by the engine and then discarded by the reset, with every ring.

@@ -383,14 +383,18 @@ Each domain's reset state crosses to the other through ``sre_sync``, and a
 toggle is realigned to its partner while the other side is in reset, so that
 no command is replayed, lost or invented.
 
-* After a core reset, the core side copies the synchronized request toggle
-  into its acknowledge toggle for 4 cycles without executing, and reports
-  each such acknowledge as ERROR. Only then does it raise ``core_ready``.
-  A held command is therefore never executed again after a core reset,
-  however short.
+* The acknowledge toggle follows the synchronized request toggle in every
+  cycle and has no reset. A command is executed only while the core is out
+  of reset, past its 4 realignment cycles (``core_ready``) and sees the
+  fabric out of reset. Every other request is acknowledged with ERROR. A held
+  command is therefore never executed again after a core reset, however
+  short, and never left unanswered.
 * While ``core_ready`` is low on the fabric side, a core-side access completes
   at once with an ERROR response and issues nothing. A new command is issued
   only when ``core_ready`` is high and the acknowledge equals the request.
+  The fabric sees ``core_ready`` late, so an access issued just after a short
+  core reset may be executed after the realignment, with OKAY. A command is
+  executed exactly when its response is OKAY.
 * A fabric reset sets the request toggle to 0. The core side copies the
   request toggle into its acknowledge toggle without executing while it sees
   the fabric in reset. After ``hresetn`` rises, the fabric side waits 3
