@@ -575,3 +575,265 @@ input budget of 4.0 ns and ``scan_out`` and the functional outputs an output
 budget of 4.0 ns, which leaves the tester 60% of the period for its own
 pin timing and wiring. The shift paths are short flop-to-flop hops, so hold,
 not setup, is the concern in this mode.
+
+Protocol models
+===============
+
+We checked the ring protocol and the release pipeline with two Murphi models
+before their RTL, each at the smallest size at which requests collide.
+``make model`` runs them with rumur (Debian package ``rumur``). It generates
+the C verifier, compiles it with ``-O2 -mcx16``, runs it on 4 threads with a
+limit of 5 minutes and fails on any error, deadlock, uncovered scenario or
+time-out. It also runs four variants of the models, each with one rule
+changed, and fails unless each of them breaks the check named in the table
+below. Idle fields (empty FIFO slots, empty stages, free
+ring words, empty skew-buffer entries) are undefined in both models so that
+they do not multiply the states.
+
+Ring model
+----------
+
+The ring model (``models/ring.m``) covers the fill writer, two fetch units and
+the bank arbiters, cycle by cycle. Each rule firing is one ``core_clk`` edge,
+at which the trace DMA may offer a beat for either port, each decompressor may
+take a word, and software may restart either port at an even ring word.
+
+.. list-table:: Ring model size
+   :header-rows: 1
+
+   * - Parameter
+     - Model
+     - Design
+   * - Ports
+     - 2
+     - 8
+   * - Ring words per port
+     - 4 (two beats)
+     - 512
+   * - Banks
+     - 4 (two pairs), word ``w`` of port ``p`` in bank ``(w + 2p) mod 4``
+     - 16
+   * - Fill FIFO
+     - 3 beats and the input register
+     - 4 beats and the input register
+   * - Registers from grant to return buffer
+     - 2
+     - 7
+   * - ``RETURN_DEPTH``
+     - 2 (two thirds of a word a cycle)
+     - 8 to 10
+   * - Fetch stop after a restart
+     - 3 cycles
+     - 8 cycles
+
+It checks these properties in every reachable state:
+
+* The fill never writes a word whose read has not been granted.
+* A read is granted only for a word that has been written.
+* Each port receives its words in the order written, each exactly once. The
+  check is made as words land, since the return buffer is a FIFO.
+* The fill input register and the return buffer never overflow.
+* A request waits at most 2 cycles in R0, and the oldest beat waits at most 2
+  cycles once its ring has space. With a bound of 1 either check fails.
+* While the oldest beat is held by a full ring, its port takes at most 3 words
+  before the beat can be written, so the full ring empties as its port reads.
+  With a bound of 2 the check fails.
+* No state is a deadlock (rumur's stuttering check).
+
+Cover points show that the model reaches the collisions it is meant to test:
+two reads of one bank, two beats written in one cycle, the oldest beat taking
+a pair from a waiting read, and the fill held by a full ring while the other
+port is granted reads. At this size the ring protocol as specified has no
+counterexample, restart included.
+
+We cut the model down to stay well inside 5 minutes on a loaded machine.
+With the design's four-beat FIFO it reached 4.7 million states and 192 s, and
+with ``RETURN_DEPTH`` of 3 (one word a cycle) 3.9 million states and 209 s.
+It leaves out:
+
+* more than one competitor per bank, so the waits above hold for two ports only
+* the trace DMA's order of need, since the model's DMA sends beats of either
+  port in any order, which includes every order the rule allows
+* a lone beat in the FIFO at full size, which has no priority and waits while
+  reads of its pair continue, a wait that the model bounds only at its size
+* the SRAM pipeline, data widths, the record format, the register port and
+  reset
+
+Release model
+-------------
+
+The release model (``models/release.m``) covers three ports in two alignment
+groups, starting with ports 0 and 1 in group 0 and port 2 in group 1. It holds
+every register of the release path: ``ready_q``, ``ne_q``, ``ne2_q``,
+``advance_q``, the skew-buffer entries with their hold counts, the output
+register's valid bit, the run bits and the group fields. Each edge draws
+``replay_ready`` and a decompressor write (none, or an entry with hold 0 or 1)
+for every port. START and STOP with any group mask, GROUP writes with any new
+assignment while both groups are stopped, and RING_START of a port in a stopped
+group take effect between edges, at least two edges apart. Each skew buffer
+holds 2 entries.
+
+It checks:
+
+* alignment, as equal ``replay_valid`` and ``advance_q`` across the ports of
+  each group in every cycle
+* no advance from an empty skew buffer
+* no decompressor write into a full skew buffer
+* that every advance reaching the output register was decided on the port's
+  own ``ready_q``
+* progress, as a bounded wait of zero, so a decision taken while the group
+  runs, every lane's ``ready_q`` is high and every port holds a replay cycle
+  not claimed by the advance in flight must advance the group
+
+The release as specified passes all of them. The ready latency of 3 follows
+from the chain ``ready_q``, ``advance_q``, output register in the model. The
+model draws each ``ready_q`` at the edge that reads it, which gives the same
+runs as drawing it one edge earlier and keeps the lane inputs out of the
+state. A check against an independent history of ``replay_ready`` would
+multiply the states by up to 64, so it is left out.
+
+The model also leaves out the SRAM and prefetch read path behind the head
+entry (the head is always available), the vector data, the full depth of 64
+entries and 4-bit holds, more than two groups, the crossing itself and reset.
+
+Results
+-------
+
+Figures are from ``make model`` on a 15-core machine under load from
+other jobs. Run times varied between runs with that load.
+
+.. list-table:: Model runs
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - States
+     - Rules fired
+     - Time
+   * - Ring model
+     - passes
+     - 2,751,948
+     - 26,799,988
+     - 91 to 142 s
+   * - Release model
+     - passes
+     - 152,990
+     - 8,747,698
+     - 32 to 53 s
+   * - Ring, word free when its request enters R0
+     - fails, the fill overwrites a word whose read is not granted
+     - 261
+     - 340
+     - below 1 s
+   * - Release, ``ne_q`` for every port
+     - fails, advance from an empty skew buffer
+     - 17,284
+     - 256,498
+     - 1 s
+   * - Release, ``ne2_q`` for every port
+     - fails, a running ready group with vectors does not advance
+     - 614
+     - 3,643
+     - below 1 s
+   * - Release, core-side commands on successive edges
+     - fails, ports of a group do not advance together
+     - 23,313
+     - 484,923
+     - 2 s
+
+Each of the other checks was also seen to fail once, on a copy of its model
+changed for the purpose:
+
+* reads issued without waiting for the write pointer
+* no fetch stop after a restart
+* ``fill_ready`` with one free entry of margin
+* one credit more than ``RETURN_DEPTH``
+* a decision that ignores the port's own ``ready_q``
+* decompressor writes without ``entry_ready``
+
+Decisions taken for the models
+------------------------------
+
+The specification did not settle these points, and the models fix them as
+follows:
+
+* The fill writer's space check reads the write and free pointer registers,
+  so a read granted in cycle t frees its word for the check in cycle t+1.
+* The ``fill_ready`` flop samples "at least two entries free" from the
+  occupancy of the input register and the FIFO before the transfer at the
+  same edge. The second free entry takes the beat that arrives while the flop
+  still shows ready.
+* "Two or more beats" for the fill priority counts the FIFO only, not the
+  input register.
+* Only the oldest beat has priority. The second beat is written beside it only
+  when no read requests either bank of its own pair.
+* A read request in R0 for either bank of a pair keeps a normal fill write off
+  that pair, even when the read loses its bank to another port in that cycle.
+* A word in the return buffer can be taken from the cycle after it lands. The
+  credit returns at the edge at which it is taken, and R0 may load at that
+  same edge.
+* At a restart of port p, its beats leave the input register and the FIFO,
+  a beat of p offered in that cycle is not written, and reads of p that land
+  during the fetch stop are discarded. The stop must cover every read in
+  flight. Removed beats close up in the model, and the RTL may skip them at
+  the head instead, which changes only the timing.
+* A bank access is modelled at its grant, because reads and writes reach the
+  SRAM through the same registers in grant order.
+* ``ne_q`` and ``ne2_q`` registered at an edge include the entry written at
+  that edge (the bypass into the prefetch registers) and leave out the replay
+  cycle that ``advance_q`` consumes at that edge. Both flags are therefore
+  exact in the cycle in which the release reads them.
+* ``entry_ready`` follows the entry count of the current cycle, so a write is
+  refused while the buffer is full even in a cycle whose advance frees an
+  entry.
+* RING_START empties the skew buffer and leaves ``advance_q`` and
+  ``replay_valid`` alone.
+* Alignment is judged against the group fields in force in each cycle.
+* Two core-side commands take effect at least two core cycles apart. The
+  crossing guarantees this, since each command waits for the acknowledge to
+  cross back through ``sre_sync`` in the ``hclk`` domain (4.0 ns, about 4.5
+  core cycles a period). The specification should state it, and
+  ``sre_core_config`` should assert it, because the model fails without it.
+
+Counterexamples and their tests
+-------------------------------
+
+Each counterexample below is kept as a variant that ``make model`` must see
+fail, and each becomes a testbench case.
+
+* **Word counted free at R0.** With one port, two beats fill its four-word
+  ring. The fetch unit's read of word 0 is granted and the read of word 1
+  waits in R0. Two more beats of the same port sit in the FIFO, the oldest for
+  words 0 and 1. Counting word 1 as free at R0 gives the oldest beat two free
+  words, the priority rule gives it the pair, and it overwrites word 1 before
+  its read. The rule of this specification (free at grant) holds the beat
+  until word 1 is granted. The test fills port p's ring, lets its
+  decompressor take one word at a time so that the free pointer stops on an
+  odd word with the next read in R0, keeps at least two beats of p queued,
+  and checks every replayed vector and ``FILL_HOLD[p]``.
+* **``ne_q`` for every port.** Ports 0 and 1 of a running group each hold one
+  vector and both lanes are ready. The release advances them, and in the next
+  cycle ``ne_q`` still shows the vector whose advance is in flight, so it
+  advances them again. The second advance finds the skew buffers empty. The
+  third decision already sees ``ne_q`` low, because the flags are net of
+  ``advance_q``. Flags that were not net of ``advance_q`` would still show the
+  vector at the third decision, which is the three-advance case that led to
+  ``ne2_q``. The test starves one port of a full, ready group to a single
+  vector and checks that it sends exactly one vector and that the group then
+  holds, with the alignment checker running.
+* **``ne2_q`` for every port.** Port 2 holds one vector, its group is started
+  and its lane is ready, yet the group never advances. In the test, a port
+  whose ring holds a single delta-1 record, started with its lane ready, must
+  show ``replay_valid`` once at the latency of the idle fill-to-replay
+  pipeline.
+* **Commands on successive edges.** Port 2 in group 1 is advanced, group 1 is
+  stopped at the next edge, and at the edge after it a GROUP write moves all
+  ports into group 0. In that cycle port 2 shows the vector of its last
+  advance while ports 0 and 1, now in its group, do not. A RING_START in the
+  same place would meet the same vector in flight. The register port cannot
+  issue commands this close, so the case is a unit test of
+  ``sre_core_config`` and the release with commands driven directly, plus an
+  assertion that a port's group field changes only while its ``advance_q``
+  and ``replay_valid`` are low. At the top level, STOP followed by GROUP as
+  fast as the register port allows, with the group running and ready, must
+  keep every group aligned.
