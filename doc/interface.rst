@@ -278,8 +278,10 @@ Where requests meet
        normally. ``core_ready`` rises 4 core cycles after the core reset
        ends.
    * - A command pending when the core resets
-     - Completes with ERROR and is not executed, then or later. A command is
-       executed exactly when its response is OKAY.
+     - Completes with ERROR and is not executed, then or later. A command
+       that was executed just before the reset, while its acknowledge was
+       still crossing, completes with OKAY and the reset then clears its
+       effect. A command is executed exactly when its response is OKAY.
    * - Fill beat transferred in the cycle before ``fill_ready`` drops for a
        core reset
      - Taken by the engine and then discarded by the reset, with every ring.
