@@ -205,7 +205,10 @@ after the crossing handshake, with wait states.
      - 0
      - [9:0] write pointer, [19:10] read pointer, [26:20] skew-buffer entries
 
-A write to a read-only register completes with ERROR and has no effect. A read
+A read of a status register (``FILL_HOLD``, ``FORMAT_ERROR``,
+``RING_STATUS``) returns its value in one core cycle between the start of the
+access and its response. A write to a read-only register completes with ERROR
+and has no effect. A read
 of a write-only register returns 0 with OKAY. The pointers in ``RING_STATUS``
 are 10 bits, the word index and a wrap bit.
 
