@@ -1,0 +1,24 @@
+include tools/tools.mk
+
+ifndef VERIF_TOOLS_MK
+VERIF_TOOLS_MK := 1
+
+FLOW_DIR ?= build/flow
+
+# SIMULATION
+# poppy simulates in four states. Cell models come in as libraries (-v), and their specify blocks are switched off,
+# so a netlist runs without delays. It exits non-zero on $error, $fatal or a failed assertion.
+SIM_THREADS ?= 4
+simulate = $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify \
+  --top $(1) $(addprefix -v ,$(2)) $(3)
+
+# EQUIVALENCE
+# eqcheck refuses a path through a symbolic link, so it runs in a folder of its own outside the build link.
+EQCHECK_NETLIST ?= $(FLOW_DIR)/global_place.v
+EQCHECK_DIR ?= /var/cache/harbory_sre/eqcheck
+
+.PHONY: eqcheck
+eqcheck: $(FLOW_DIR)/global_place.def
+	tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(EQCHECK_DIR)
+
+endif
