@@ -190,7 +190,7 @@ module sre_fetch #(
   // CHECKS
   // A reset clears the reads in flight, so a grant less than seven cycles
   // before the end of a reset never lands.
-  read_latency: assert property (@(posedge clk) disable iff (rst)
+  read_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $past(rst, 1) || $past(rst, 2) || $past(rst, 3) ||
     $past(rst, 4) || $past(rst, 5) || $past(rst, 6) ||
     land_valid == $past(granted, 6))

@@ -1,0 +1,79 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+log_dir=build/verif/ci
+mkdir -p "$log_dir"
+
+passed=0
+failed=0
+placed=0
+summary=()
+
+record() {
+  local name=$1 verdict=$2 seconds=$3
+  summary+=("$(printf '%-16s %-4s %6d s' "$name" "$verdict" "$seconds")")
+  printf '%-16s %-4s %6d s\n' "$name" "$verdict" "$seconds"
+}
+
+step() {
+  local name=$1
+  shift
+  local log="$log_dir/$name.log"
+  local started=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    record "$name" PASS $((SECONDS - started))
+    return 0
+  fi
+  failed=$((failed + 1))
+  tail -n 25 "$log"
+  record "$name" FAIL $((SECONDS - started))
+  return 1
+}
+
+# A step that needs the placed design fails unrun when there is none.
+needs_placement() {
+  local name=$1
+  shift
+  if [ "$placed" -eq 1 ]; then
+    step "$name" "$@"
+  else
+    echo "== $name: not run, global placement failed"
+    failed=$((failed + 1))
+    record "$name" FAIL 0
+  fi
+}
+
+started=$SECONDS
+
+# SOURCES AND BENCH
+step signoff_bench signoff run signoff/harbory_sre.toml -j 4 --only lock,design,bench --out build/signoff/ci
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step global_place make global_place && placed=1
+
+# EQUIVALENCE OF THE PLACED NETLIST
+needs_placement eqcheck make eqcheck
+
+# CONSTRAINTS AND TAPS ON THE PLACED DESIGN
+needs_placement signoff_early signoff run signoff/harbory_sre.toml -j 4 --early build/flow/global_place.def \
+  --out build/signoff/early
+
+# FLOORPLAN AND SCAN TARGETS
+needs_placement check_floorplan make check_floorplan
+
+# SCAN SHIFT ON THE STITCHED NETLIST
+needs_placement scan_shift make scan_shift
+
+# FOUR-STATE CHECK
+step xcheck make xcheck
+
+echo
+echo "== summary"
+printf '%s\n' "${summary[@]}"
+printf 'all steps took %d s\n' $((SECONDS - started))
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
