@@ -462,10 +462,21 @@ Floorplan
 The outline follows the synthesized cell count. The macros take
 13,109 um2: 16 log banks of 16.72 x 42.00 um (11,236 um2) and 8 skew buffers
 of 8.36 x 28.00 um (1,873 um2). The first plan put the standard cells, with
-scan, clock tree and repair, at about 8,200 um2, so 21,300 um2 at 54%
-starting utilization gives a core of about 39,500 um2, near 218 x 181 um at
-1.2:1. The outline is computed by the floorplan script from the synthesized
-area and is fixed at RTL freeze.
+scan, clock tree and repair, at about 8,200 um2 (about 50,000 cells), so
+21,300 um2 at 54% starting utilization gave a core of about 39,500 um2, near
+218 x 181 um at 1.2:1. The outline is computed by the floorplan script from
+the synthesized area and is fixed at RTL freeze.
+
+The first synthesis counted 61,110 standard cells (9,340 um2) at
+``RETURN_DEPTH`` 8, 22% above the estimate, so the planned size is corrected
+to about 61,000 cells. The estimate had left out three register groups that
+the review fixes added or that the pipeline needs: the 4-bit hold counts of
+the skew-buffer entries (2,048 flops), the skew buffer's prefetch and output
+vectors, and the crossbar's three transport stages at full width. No depth
+in the permitted range closes the gap, since each entry adds only 528
+registers (the ``RETURN_DEPTH`` run record). The standard cells with scan,
+tree and repair then take about 11,000 um2, and the core grows to about
+234 x 195 um.
 
 * North band: the fill input registers under the ``fill_`` pins and the fill
   writer at the centre.
