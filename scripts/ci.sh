@@ -50,7 +50,7 @@ needs_placement() {
 started=$SECONDS
 
 # SOURCES AND BENCH
-step signoff_bench signoff run signoff/harbory_sre.toml -j 4 --only lock,design,bench --out build/signoff/ci
+step signoff_bench signoff run signoff/harbory_sre.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step global_place make global_place && placed=1
