@@ -1,10 +1,13 @@
 include = "signoff/harbory_sre.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
