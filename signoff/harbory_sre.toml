@@ -69,3 +69,8 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
 reason = "in test_mode the reset synchronizer is bypassed so that the tester drives the core reset directly"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave serves NONSEQ and SEQ alike and IDLE and BUSY alike, so htrans[1] alone decides whether a transfer starts"
