@@ -80,14 +80,15 @@ if {[info exists ::env(FLOW_SCAN_FREE)]} {
 # hclk and core_clk are asynchronous. Each crossing is bounded to one core_clk period from its launching register,
 # without clock latency, and has no hold check, because a synchronizer or the handshake decides when the value is used.
 
-# The request toggle and the fabric reset flag enter their sre_sync in u_cdc. The command fields are held stable from
-# the toggle until the acknowledge returns, two synchronizer stages later at the earliest.
-# A fabric reset changes the request toggle and the reset flag at one hclk edge. The core sees the flag one flop
-# ahead of the toggle only while the two arrive within half a core cycle of each other, so both are held to that.
+# The request toggle and the fabric reset flag enter their sre_sync in u_cdc. A fabric reset changes both at one
+# hclk edge. The core sees the flag one flop ahead of the toggle only while the two arrive within half a core cycle
+# of each other, so both are held to that.
 set fabric_flags [get_cells {u_cdc.fab_req_toggle* u_cdc.fab_in_reset*}]
 set_max_delay 444 -ignore_clock_latency -from $fabric_flags -to [get_clocks core_clk]
 set_false_path -hold -from $fabric_flags -to [get_clocks core_clk]
 
+# The command fields are held stable from the toggle until the acknowledge returns, two synchronizer stages later
+# at the earliest.
 set fabric_launch [get_cells {u_cdc.fab_cmd_write* u_cdc.fab_cmd_addr* u_cdc.fab_cmd_wdata*}]
 set_max_delay 889 -ignore_clock_latency -from $fabric_launch -to [get_clocks core_clk]
 set_false_path -hold -from $fabric_launch -to [get_clocks core_clk]

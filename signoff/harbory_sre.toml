@@ -1,4 +1,4 @@
-include = "signoff/harbory_sre.limits.toml"
+include = ["signoff/harbory_sre.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [vars]
