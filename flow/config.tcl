@@ -40,6 +40,7 @@ proc corner_libs {corner} {
   return $libs
 }
 set slow_libs [corner_libs SS]
+set fast_libs [corner_libs FF]
 
 # SYNTHESIS
 # DFFHQx4 has no scan twin, and the scan swap only knows DFFHQNx1..3.
@@ -87,3 +88,44 @@ set fabric_chain 7                  ;# the hclk chain
 # and both flops of the core reset synchronizer, whose first flop samples the asynchronous pin. Matched against the
 # flat instance names.
 set unscanned_flops {\.first_stage\$|^u_core_reset\.reset_sync_(first|second)\$}
+
+# CLOCK TREE
+# The tree is estimated on M5, and its buffers come from the BUFx12 family, with a BUFx24 at the root.
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+# Clock nets above the leaves, the trunk among them, route on the two top signal layers. The width table of M6 and
+# M7 allows no wire between 0.032 and 0.16 um, so the trunk takes 0.16 um, the narrowest wide wire, at twice the
+# 0.072 um that the spacing table asks of it.
+set clock_trunk_layers M6-M7
+set clock_trunk_width {M6:M7 0.16}
+set clock_trunk_spacing {M6:M7 0.144}
+# SRAM clock pins, each of which gets a leaf buffer of the register tree.
+set sram_clock_pins {fakeram_256x64 {clk} fakeregfile_64x64 {rclk wclk}}
+set setup_margin 5                  ;# ps
+set hold_margin 15                  ;# ps, for the SRAM inputs and the gap between flow and sign-off timing
+
+# ROUTING
+set route_layer_adjustment 0.25
+# Detailed routing starts only from a global route without overflow and with setup missed by no more than this.
+set route_least_slack -20           ;# ps
+set route_iterations 64
+
+# FILL
+# Each gap is filled in the flavour of its neighbours, so every flavour in use brings its own decaps and fillers.
+set fill_masters {}
+foreach vt $vt_flavours {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$vt
+  }
+}
+
+# ECO
+# The ECO on the routed layout mends only what still fails, so it keeps nothing in hand.
+set eco_setup_margin 0              ;# ps
+set eco_hold_margin 0               ;# ps
+
+# CHECKS
+set clock_insertion_limit 350       ;# ps, core_clk pin to every flop and SRAM clock pin
+set clock_skew_limit 80             ;# ps
+set slvt_share_limit 0.28           ;# of all logic cells

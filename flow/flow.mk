@@ -76,3 +76,96 @@ CHECK_DEF ?= $(FLOW_DIR)/global_place.def
 check_floorplan: $(CHECK_DEF) scripts/check_floorplan.tcl
 	CHECK_DEF=$(CHECK_DEF) $(OPENROAD) -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  |utilization|chain lengths|check_floorplan)' $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+# CLOCK TREE WITH TIMING REPAIR AT BOTH CORNERS
+BACKEND_SCRIPTS := $(COMMON_SCRIPTS) flow/corners.tcl
+
+.PHONY: cts
+cts: $(FLOW_DIR)/cts.def
+
+$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.def flow/cts.tcl $(BACKEND_SCRIPTS) flow_force
+	$(stamp)
+
+$(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/cts.sha
+	$(call layout_stage,cts)
+	@cat $(FLOW_DIR)/cts.summary.rpt
+
+# ROUTING
+.PHONY: route
+route: $(FLOW_DIR)/route.def
+
+$(FLOW_DIR)/route.sha: $(FLOW_DIR)/cts.def flow/route.tcl $(BACKEND_SCRIPTS) flow_force
+	$(stamp)
+
+$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def &: $(FLOW_DIR)/route.sha
+	$(call layout_stage,route)
+	@cat $(FLOW_DIR)/route.summary.rpt
+
+# FILL, FINAL LAYOUT AND GDS
+PYTHON_EXE ?= python3
+
+.PHONY: finish
+finish: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.sha: $(FLOW_DIR)/route.def flow/finish.tcl $(BACKEND_SCRIPTS) flow_force
+	$(stamp)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/final.sha
+	$(call layout_stage,finish)
+	@cat $(FLOW_DIR)/final.summary.rpt
+
+$(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ harbory_sre > $(FLOW_DIR)/$*.gds.log 2>&1 || { cat $(FLOW_DIR)/$*.gds.log; exit 1; }
+	@grep '^gds:' $(FLOW_DIR)/$*.gds.log
+
+# ECO ON THE ROUTED LAYOUT
+.PHONY: eco
+eco: $(FLOW_DIR)/eco.gds
+
+$(FLOW_DIR)/eco.sha: $(FLOW_DIR)/final.def flow/eco.tcl $(BACKEND_SCRIPTS) flow_force
+	$(stamp)
+
+$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def &: $(FLOW_DIR)/eco.sha
+	$(call layout_stage,eco)
+	@cat $(FLOW_DIR)/eco.summary.rpt
+
+# PICTURE OF THE ROUTED LAYOUT
+.PHONY: route_picture
+route_picture: $(FLOW_DIR)/route.png
+
+$(FLOW_DIR)/route.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/route_picture.log; exit 1; }
+
+# LAYOUT CHECKS
+# Each judges the final layout unless told another, and fails when its target is missed or an input is missing.
+LAYOUT_DEF ?= $(FLOW_DIR)/final.def
+
+.PHONY: clock_report vt_share utilization bank_report
+# Both corners run side by side, and each must end its own report with a pass.
+clock_report: scripts/clock_report.tcl
+	@for corner in slow fast; do \
+	  rm -f $(FLOW_DIR)/clock_report.$$corner.rpt; \
+	  CHECK_DEF=$(LAYOUT_DEF) CHECK_CORNER=$$corner CHECK_REPORT=$(FLOW_DIR)/clock_report.$$corner.rpt \
+	    $(OPENROAD) -exit scripts/clock_report.tcl > $(FLOW_DIR)/clock_report.$$corner.log 2>&1 & \
+	done; wait
+	@status=0; for corner in slow fast; do \
+	  report=$(FLOW_DIR)/clock_report.$$corner.rpt; \
+	  if [ -f $$report ]; then sed -n '1,6p;/^FAIL/p;$$p' $$report; \
+	  else echo "FAIL clock_report $$corner: no report, see $(FLOW_DIR)/clock_report.$$corner.log"; fi; \
+	  tail -1 $$report 2>/dev/null | grep -q ': PASS$$' || status=1; \
+	done; exit $$status
+
+vt_share: scripts/vt_share.tcl
+	@CHECK_DEF=$(LAYOUT_DEF) $(OPENROAD) -exit scripts/vt_share.tcl > $(FLOW_DIR)/vt_share.log 2>&1; \
+	  status=$$?; grep -E '^(L |R |SL |FAIL|vt_share)' $(FLOW_DIR)/vt_share.log; exit $$status
+
+utilization: scripts/utilization.tcl
+	@START_DEF=$(FLOW_DIR)/floorplan.def FINAL_DEF=$(LAYOUT_DEF) $(OPENROAD) -exit scripts/utilization.tcl \
+	  > $(FLOW_DIR)/utilization.log 2>&1; status=$$?; grep -E '^(start|final|FAIL|utilization)' $(FLOW_DIR)/utilization.log; \
+	  exit $$status
+
+bank_report: scripts/bank_report.tcl
+	@CHECK_DEF=$(LAYOUT_DEF) CHECK_REPORT=$(FLOW_DIR)/bank_report.rst $(OPENROAD) -exit scripts/bank_report.tcl \
+	  > $(FLOW_DIR)/bank_report.log 2>&1; status=$$?; awk '/^====/ { table = 1 } table || /^FAIL/' $(FLOW_DIR)/bank_report.log; \
+	  exit $$status

@@ -1,0 +1,161 @@
+source flow/common.tcl
+source flow/corners.tcl
+
+read_corner_libraries
+read_db $build_dir/place.odb
+read_constraints
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_trunk_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# PORT BUFFERS
+# Every port meets a buffer of its own, so that the neighbouring block sees one known load and drive.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well apart from the registers. Their clock
+# pins are taken off the clock here and hung on leaves of the register tree once it stands.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $sram_clock_pins $master]} continue
+  foreach name [dict get $sram_clock_pins $master] {
+    set iterm [$inst findITerm $name]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne "core_clk"} {
+      error "cts: [$inst getName]/$name is not on core_clk"
+    }
+    $iterm disconnect
+    lappend sram_pins $iterm
+  }
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off core_clk"
+
+# TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+report_cts -out_file $build_dir/cts.tree.rpt
+
+# TRUNK
+# The root buffer stands at the clock pin on the west edge and drives one long net to the spine, where the tree
+# branches to the quadrants. Every net up to that branch gets the wide, widely spaced trunk rule.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
+set net [[$block findBTerm core_clk] getNet]
+set trunk {}
+while {[llength [set loads [net_loads $net]]] == 1} {
+  set inst [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+  lappend trunk $net
+  set spine_buffer $inst
+  set net [output_net $inst]
+}
+if {![llength $trunk]} {
+  error "cts: core_clk branches at its pin"
+}
+foreach net $trunk {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set spine_x [lindex [$spine_buffer getLocation] 0]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+puts [format "cts: trunk of %d nets to %s at %.1f um from the core's centre line" [llength $trunk] \
+  [$spine_buffer getName] [expr {abs($spine_x - ([$core xMin] + [$core xMax]) / 2) / double($dbu)}]]
+
+# SRAM CLOCK LEAVES
+# An SRAM clock pin loads as much as 50 flops, more than a leaf can take on without lagging its own registers. Each pin
+# gets a leaf buffer of its own beside it, fed from the branch that feeds the nearest leaf of the ungated register tree.
+set leaf_buffers {}
+set nets [list [[$block findBTerm core_clk] getNet]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    set registers 0
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^BUF} [$master getName]]} {
+        lappend next [output_net $inst]
+      } elseif {[$master isSequential] && ![regexp {^ICG} [$master getName]]} {
+        incr registers
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$registers && $driver ne "NULL"} {
+      lappend leaf_buffers [$driver getInst]
+    }
+  }
+  set nets $next
+}
+if {![llength $leaf_buffers]} {
+  error "cts: the register tree has no leaves"
+}
+
+set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set index 0
+foreach iterm $sram_pins {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf $leaf_buffers {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set branch [[$best findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on clkbuf_sram_%d, fed from %s beside %s %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $index [$branch getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr index
+}
+detailed_placement
+
+# TIMING REPAIR
+# Endpoints are judged on the constraints as first read. Once an input delay has a reference pin, the layout tool
+# takes an input that drives nothing (htrans[0]) for an unconstrained output.
+check_timing_setup cts
+read_tree_constraints
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# CHECKS
+global_connect
+estimate_parasitics -placement
+check_macros cts
+check_supplies cts
+save_stage cts
+report_corners cts
