@@ -5,6 +5,7 @@ include tb/bench.mk
 include tb/verif.mk
 include tools/verif.mk
 include models/model.mk
+include flow/views.mk
 include scripts/ci.mk
 
 # SIGN-OFF

@@ -31,7 +31,9 @@ Views
    * - Constraints
      - ``func.sdc`` and ``shift.sdc``
    * - Pin order
-     - ``pin_order.csv`` (edge, order along the edge, pin name)
+     - ``pin_order.csv`` (edge, order along the edge, pin, layer, x and y of
+       the pin's centre in um); north and south pins count west to east, west
+       pins south to north
    * - Bank report
      - ``runs/bank_report.rst``
 
@@ -40,9 +42,14 @@ Clocks and resets
 
 * ``core_clk`` enters at the middle of the west edge. The block's measured
   insertion delay from the pin to its registers and SRAM clock pins is
-  annotated in the timing models, and the trace DMA and the lane muxes must
-  be built to the same insertion, since the port budgets count from the mean
-  clock arrival at the registers.
+  annotated in the timing models as clock-tree arcs, without the 5% on-chip
+  variation derates (234 to 296 ps at SS and 138 to 193 ps at FF in the views
+  of the second sign-off run). The trace DMA and the lane muxes must be built
+  to the same insertion, since the port budgets count from the mean clock
+  arrival at the registers.
+* The constraint files source the sign-off command's helper
+  (``/opt/signoff/sdc.tcl``) for the mean clock arrival, so a reader of them
+  needs that file or its own value of the mean arrival.
 * ``hclk`` is asynchronous to ``core_clk`` and serves only the register port.
 * ``core_rst_n`` may be asserted at any time, but ``core_clk`` must run
   while it is low, and it must stay low for at least 4 core cycles.

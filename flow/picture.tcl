@@ -7,4 +7,4 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros and pins, without the supply mesh that would hide them.
-save_image -width 1200 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(PICTURE_PNG)
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}] -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(PICTURE_PNG)
