@@ -496,6 +496,34 @@ tree and repair then take about 11,000 um2, and the core grows to about
 
 Signals are routed on M1 to M7. M8 and M9 carry power only.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1a2a43b``, with 61,110 standard cells and the
+24 macros at synthesis. The floorplan script sizes the core so that the
+scan-swapped cells, with 10% more for the clock tree and repair, and the
+macros fill 54% of it at 1.2:1. That gives the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 238.896
+     - 199.800
+     - 47,731
+   * - Core
+     - 234.576
+     - 195.480
+     - 45,855
+
+The placed cells and macros fill 52.2% of the core after the floorplan and
+56.0% after routing and repair. From here on an RTL change needs a reason
+from a report, a review or a failing test.
+
 Clock tree
 ==========
 
