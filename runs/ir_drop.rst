@@ -1,0 +1,76 @@
+Static IR drop
+==============
+
+The specification feeds the M9 mesh at the chip's bump sites over the block,
+one VDD and one VSS bump per 50 x 50 um, staggered. ``scripts/bump_sources.py``
+writes those feed points into ``signoff/bumps.toml`` from the routed DEF: VDD
+bumps a quarter pitch into each cell and VSS bumps three quarters in, each
+feeding the straps of its rail under a 16 um pad. Power and drop are
+estimates, since the SRAMs count only the 1.5 mW and 1.0 mW of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Feed
+     - Power
+     - VDD drop
+     - VSS drop
+   * - first whole sign-off run
+     - along every M9 strap (11 per rail)
+     - 154 mW
+     - 4.56% (31.9 mV)
+     - 4.43% (31.0 mV)
+   * - power and IR only, same layout
+     - 60 points at the bump sites
+     - 154 mW
+     - 7.41% (51.9 mV)
+     - 11.59% (81.1 mV)
+   * - power and IR only, denser mesh
+     - 96 and 72 points at the bump sites
+     - 154 mW
+     - 2.24% (15.7 mV)
+     - 3.13% (21.9 mV)
+
+The worst point is the supply pin of ``g_port[7].u_skew_buffer.u_sram`` at
+the south-east corner. The drop map of the VSS run, as the largest drop in
+each 40 um square from south (bottom row) to north, in mV:
+
+.. code-block:: text
+
+   22.5  23.4  22.9  18.6  18.3  19.1
+   22.0  25.9  23.6  18.8  19.3  17.1
+   20.7  24.4  22.9  16.8  17.6  17.4
+   33.1  35.5  32.6  30.9  32.7  33.4
+   54.2  63.9  62.9  63.4  61.6  81.1
+
+The average drop is 24 mV (3.5%) with bumps over the whole block, so the grid
+is too resistive for this power everywhere, not only at the corner. The south
+band, which holds the skew buffers, the output registers and the densest
+port logic, lies below the first row of VSS bumps (37.5 um) and is fed from
+one side only.
+
+The power is twice the first plan's estimate of about 75 mA, because the
+workload keeps every port replaying at one vector a cycle and the clock tree
+runs at 1.125 GHz over about 17,000 flops.
+
+Denser mesh
+-----------
+
+The M8 and M9 straps were 1.6 um wide at a 21.6 um pitch per rail, and the M7
+straps 0.544 um at 21.6 um. The technology allows at most 2.0 um on M8 and
+M9, so the mesh grew by pitch: 2.0 um straps at 10.8 um on M8 and M9 give 2.5
+times the metal, and M7 at 10.8 um halves the way down to M6. The layout
+routed with no violation, setup at SS fell from +56.8 to +45.3 ps and hold at
+FF from +10.6 to +6.9 ps. The worst VSS drop moved from the corner to
+``g_port[5].u_skew_buffer.u_sram`` (172.66, 16.08) and is 0.13 points over
+the limit. VDD passes.
+
+Of the 154 mW, 132 mW is the SRAMs': the kit's typical-only Liberty gives
+each SRAM about 4 mW of its own, and the sign-off adds the specification's
+1.5 and 1.0 mW on top. The drop therefore rests on SRAM power that is an
+estimate, and likely high. The miss stays in ``signoff/pending`` with this
+figure. The next layout can add M5 and M6 metal in the south band, where the
+VSS current of the skew buffers and the port logic has the longest way to a
+bump.
