@@ -1,0 +1,92 @@
+Runs
+====
+
+Every run that decided something, with the stage it reached. Slack is at SS
+in ``func`` mode for setup and at FF for hold unless noted, in ps. Area is
+cells and macros in um2: the layout tool's design area, or for a sign-off run
+the sign-off's cell area plus 13,108 um2 of macros. Records of the runs are
+beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout from
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - RETURN_DEPTH 8, 9, 10
+     - ``1a2a43b``
+     - synthesis, bench
+     -
+     -
+     -
+     -
+     -
+     - 22,183 (depth 8)
+     - ``return_depth.rst``
+   * - first placement
+     - ``e23a30f``
+     - placement (ideal clocks)
+     - +40.6
+     - 0
+     -
+     -
+     -
+     - 24,980
+     - ``first_signoff.rst``
+   * - first route
+     - back end before ``ae7a44c``
+     - routing
+     - +45.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 25,215
+     - ``clock_tree.rst``
+   * - first whole sign-off
+     - ``2016e2b``
+     - sign-off, FAIL (5 checks)
+     - +45.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 25,089
+     - ``first_signoff.rst``
+   * - IR at the bump sites
+     - ``2016e2b``
+     - power and IR only
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ir_drop.rst``
+   * - second whole sign-off
+     - ``ae7a44c``
+     - sign-off, OPEN (IR)
+     - +63.8
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 25,456
+     - ``second_signoff.rst``
+   * - denser power mesh
+     - ``ae7a44c`` with the new mesh
+     - routing, power and IR only
+     - +45.3
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 25,694
+     - ``ir_drop.rst``
