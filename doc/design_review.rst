@@ -56,7 +56,7 @@ First review
      - The specification states the trace DMA's side (beats in order of need
        across ports), and ``FILL_HOLD`` shows, per port, a full ring holding
        the fill.
-     - ``long_delta``: the delta-65535 port alone in its group and in the
+     - ``fill_hold``: the delta-65535 port alone in its group and in the
        others' group, a preloading group beside a running one; the ring model
        with the fill held by a full ring
    * - 4
@@ -99,7 +99,7 @@ First review
        port can see its word overwritten.
      - medium
      - Stated in the specification: the free pointer advances on the grant.
-     - Ring model (ownership invariant); ``ring_corners`` with rings held
+     - Ring model (ownership invariant); ``ring_format`` with rings held
        full while reads collide
    * - 8
      - The AHB input count was 51; it is 52.
@@ -138,7 +138,7 @@ Second review
      - The need time of a beat is the replay cycle in which the wait of its
        first record begins, so a long delta is sent ahead of the traffic that
        replays during its wait.
-     - ``long_delta`` with a long delta beside a dense port in one group
+     - ``fill_hold`` with a long delta beside a dense port in one group
    * - 3
      - Reads that always win cost fill cycles that cannot be recovered: eight
        ports in delta-1 bursts hold one bank for about seven cycles, the
@@ -158,7 +158,7 @@ Second review
        stopped, discards the port's queued beats, reads in flight, buffered
        words and entries, and clears the running vector. Start and stop
        change only the run bits.
-     - ``ahb`` (restart with a 0x55 log and a delta-200 record)
+     - ``ahb_config`` (restart with a 0x55 log and a delta-200 record)
    * - 5
      - A core reset of 3 ns between two ``hclk`` edges is missed by the
        fabric, whose request toggle stays at 1, and the core executes the held
