@@ -74,3 +74,20 @@ estimate, and likely high. The miss stays in ``signoff/pending`` with this
 figure. The next layout can add M5 and M6 metal in the south band, where the
 VSS current of the skew buffers and the port logic has the longest way to a
 bump.
+
+Third whole sign-off run
+------------------------
+
+The layout with the denser mesh went through the whole sign-off run and ended
+in SIGNOFF OPEN, like the second: 27 checks passed in both modes at SS, TT
+and FF, and only the IR drop failed, with the figures of the table above::
+
+  OPEN  ir           1 of 2 items passed
+          fail drop/VSS: 3.1307 % (at most 3), 21.9 mV at g_port[5].u_skew_buffer.u_sram (172.66, 16.08)
+  SIGNOFF OPEN harbory_sre (not signed off): 27 passed; open: ir
+
+Setup slack is +49.5 ps (func, SS, inside ``g_port[3].u_decompressor``) and
+hold slack +3.0 ps (FF, ``scan_in[7]`` into a register of the AHB-Lite
+slave), against +63.8 and +3.7 ps in the second run. Sign-off's clock skew at
+the registers is 43.0 ps. Its figures replace the second run's in
+``runs/signoff.csv``.

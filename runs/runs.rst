@@ -90,3 +90,13 @@ beside this file.
      - 0
      - 25,694
      - ``ir_drop.rst``
+   * - third whole sign-off
+     - the denser mesh, as committed
+     - sign-off, OPEN (IR on VSS)
+     - +49.5
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 25,449
+     - ``ir_drop.rst``
