@@ -17,8 +17,8 @@ simulate = $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREA
 EQCHECK_NETLIST ?= $(FLOW_DIR)/global_place.v
 EQCHECK_DIR ?= /var/cache/harbory_sre/eqcheck
 
-.PHONY: eqcheck
-eqcheck: $(FLOW_DIR)/global_place.def
+.PHONY: equivalence
+equivalence: $(FLOW_DIR)/global_place.def
 	tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(EQCHECK_DIR)
 
 endif
