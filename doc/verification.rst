@@ -61,7 +61,7 @@ Other checks
   unknown after either reset; it fails when the core reset is skipped.
 * ``make scan_shift``: a pattern shifted through all eight chains of the
   stitched netlist; it fails on a netlist with one chain cut.
-* ``make eqcheck``: the placed netlist proved equal to the RTL with scan held
+* ``make equivalence``: the placed netlist proved equal to the RTL with scan held
   off. The final netlist of the second sign-off layout was proved the same way.
 
 Known weaknesses

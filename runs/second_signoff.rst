@@ -52,7 +52,7 @@ sign-off does, which is what a hold margin of 15 ps left over. The figures
 are in ``runs/signoff.csv`` (``--record``). Paths through the SRAMs rest on
 their typical-only views and are estimates.
 
-Beside the sign-off run, the equivalence proof of the flow (``tools/eqcheck``)
+Beside the sign-off run, the equivalence proof of the flow (``make equivalence``)
 took the final netlist of this layout, with its clock tree, port buffers,
 repair and fill, against the RTL with ``scan_en`` and ``test_mode`` held at 0,
 and found it equivalent in about two minutes. The sign-off's own ``equiv``

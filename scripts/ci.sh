@@ -56,7 +56,7 @@ step signoff_bench signoff run signoff/harbory_sre.toml -j 8 --only lock,design,
 step global_place make global_place && placed=1
 
 # EQUIVALENCE OF THE PLACED NETLIST
-needs_placement eqcheck make eqcheck
+needs_placement equivalence make equivalence
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 needs_placement signoff_early signoff run signoff/harbory_sre.toml -j 4 --early build/flow/global_place.def \
