@@ -50,14 +50,25 @@ module sre_log_bank (
   end
 
   // SRAM (R2)
+  // The SRAM clock runs only in cycles with an access, because the macro
+  // draws its clock energy on every edge, enabled or not. The read data holds
+  // while the clock is stopped.
   logic [63:0] sram_data;
+  logic        sram_clk;
+
+  sre_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (command_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
 
   fakeram_256x64 u_sram (
     .rd_out  (sram_data),
     .addr_in (command_row),
     .we_in   (command_write),
     .wd_in   (command_wdata),
-    .clk     (clk),
+    .clk     (sram_clk),
     .ce_in   (command_valid)
   );
 
