@@ -53,6 +53,8 @@ set synth_dont_use {
 # FLOORPLAN
 set core_utilization 0.54
 set core_aspect 1.2                 ;# width over height
+# Outline of the RTL freeze, 4,344 sites by 724 rows.
+set frozen_core {234.576 195.480}
 # Clock tree, hold and timing repair are expected to add this share to the scan netlist.
 set placement_growth 0.10
 set core_margin 2.16                ;# die edge to core, in um
@@ -100,8 +102,10 @@ set clock_wire_layer M5
 set clock_trunk_layers M6-M7
 set clock_trunk_width {M6:M7 0.16}
 set clock_trunk_spacing {M6:M7 0.144}
-# SRAM clock pins, each of which gets a leaf buffer of the register tree.
+# SRAM clock pins, each behind a clock gate of its own that stands as a leaf of the register tree.
 set sram_clock_pins {fakeram_256x64 {clk} fakeregfile_64x64 {rclk wclk}}
+# The strongest LVT gate: an ICGx3 took 98 ps at SS into the 25 fF pin and put the SRAMs 55 ps behind the registers.
+set sram_clock_gate ICGx8DC_ASAP7_75t_L
 set setup_margin 5                  ;# ps
 set hold_margin 15                  ;# ps, for the SRAM inputs and the gap between flow and sign-off timing
 
