@@ -119,6 +119,9 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def flow/gds.py
 	@grep '^gds:' $(FLOW_DIR)/$*.gds.log
 
 # ECO ON THE ROUTED LAYOUT
+# The layout after the ECO stage is the one that is signed off, pictured and handed over.
+SIGNED_LAYOUT := eco
+
 .PHONY: eco
 eco: $(FLOW_DIR)/eco.gds
 
@@ -133,13 +136,23 @@ $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def &: $(FLOW_DIR)/eco.sha
 .PHONY: route_picture
 route_picture: $(FLOW_DIR)/route.png
 
-$(FLOW_DIR)/route.png: $(FLOW_DIR)/final.def flow/picture.tcl
+$(FLOW_DIR)/route.png: $(FLOW_DIR)/$(SIGNED_LAYOUT).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/route_picture.log; exit 1; }
 
+# FLOORPLAN PICTURE OF THE ROUTED LAYOUT
+# Cells coloured by unit, the SRAMs and the pins, without wires.
+.PHONY: floorplan_picture
+floorplan_picture: $(FLOW_DIR)/floorplan.png
+
+$(FLOW_DIR)/floorplan.png: $(FLOW_DIR)/$(SIGNED_LAYOUT).def flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py $< $@ harbory_sre > $(FLOW_DIR)/floorplan_picture.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/floorplan_picture.log; exit 1; }
+	@grep '^floorplan_picture:' $(FLOW_DIR)/floorplan_picture.log
+
 # LAYOUT CHECKS
-# Each judges the final layout unless told another, and fails when its target is missed or an input is missing.
-LAYOUT_DEF ?= $(FLOW_DIR)/final.def
+# Each judges the signed-off layout unless told another, and fails when its target is missed or an input is missing.
+LAYOUT_DEF ?= $(FLOW_DIR)/$(SIGNED_LAYOUT).def
 
 .PHONY: clock_report vt_share utilization bank_report
 # Both corners run side by side, and each must end its own report with a pass.
