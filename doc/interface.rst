@@ -205,12 +205,15 @@ after the crossing handshake, with wait states.
      - 0
      - [9:0] write pointer, [19:10] read pointer, [26:20] skew-buffer entries
 
-A read of a status register (``FILL_HOLD``, ``FORMAT_ERROR``,
-``RING_STATUS``) returns its value in one core cycle between the start of the
-access and its response. A write to a read-only register completes with ERROR
-and has no effect. A read
-of a write-only register returns 0 with OKAY. The pointers in ``RING_STATUS``
-are 10 bits, the word index and a wrap bit.
+A read of a status register (``FILL_HOLD``, ``FORMAT_ERROR``, ``RING_STATUS``)
+returns the value that it holds in one core cycle after the start of the
+access, all fields from that cycle. The cycle ends at least 3 and less than 5
+``hclk`` periods before the rising ``hclk`` edge that completes the read,
+because the value is held from that cycle while the acknowledge passes a
+two-flop synchronizer and the slave takes the value one cycle later. A write
+to a read-only register completes with ERROR and has no effect. A read of a
+write-only register returns 0 with OKAY. The pointers in ``RING_STATUS`` are
+10 bits, the word index and a wrap bit.
 
 Core-side writes and their conditions
 -------------------------------------
