@@ -21,4 +21,13 @@ EQCHECK_DIR ?= /var/cache/harbory_sre/eqcheck
 equivalence: $(FLOW_DIR)/global_place.def
 	tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(EQCHECK_DIR)
 
+# The decompressor with a surviving mutant of the sign-off draw, against the RTL
+# (MUTANT_ITERATION=20 gives a real change, which the job has to find).
+EQCHECK_MUTANT_DIR ?= /var/cache/harbory_sre/eqcheck_mutant
+MUTANT_ITERATION ?= 7
+
+.PHONY: mutant_equivalence
+mutant_equivalence:
+	tools/eqcheck/mutant.sh $(EQCHECK_MUTANT_DIR) $(MUTANT_ITERATION)
+
 endif
