@@ -78,11 +78,13 @@ poll against that bound. On commit 3cb389b the run fails on the mutant from
 its first polls (20 errors, the first at core cycle 1167) and passes on the
 RTL.
 
-The second holds the decompressor's room test at 1 after the loop iteration
-for a count of 7, in port 2 only. The test then changes only at window counts
-of 0 to 2, where the room test is not used, and of 25 to 31, which the window
-never reaches after a reset, so no run at the pins can catch it. The
-equivalence checker has not proved it inert. ``make mutant_equivalence``
+The second (mutant 101) holds the decompressor's room test at 1 after the
+loop iteration for a count of 7, in port 2 only. The test then changes only
+at window counts of 0 to 2, where the room test is not used, and of 25 to
+31, which the window never reaches after a reset, so no run at the pins can
+catch it.
+
+The equivalence checker could not decide it. ``make mutant_equivalence``
 synthesizes the mutated decompressor, which synthesis proves against the
 mutated text, and compares it with the RTL at the unit's ports, with all
 inputs free and the count bound of 24 given as a hint. On commit 3cb389b it
@@ -93,11 +95,34 @@ count above 24 can load other bytes into the window during the reset. The
 same job with the test held from iteration 20 on (``MUTANT_ITERATION=20``),
 where the change is real, finds the difference in 13 seconds (exit 1).
 
+An open tool therefore stands in. ``make mutant_proof`` copies the
+decompressor from ``rtl/``, makes the mutated copy from it and proves the
+two equal with SymbiYosys 0.68 (engine ``abc pdr``, one thread), using the
+miter and the clock-gate model in ``tests/cases/mutant_101``. The proof rests
+on these assumptions:
+
+* Both copies power up in the same state, which is otherwise free. Their
+  clock-gate latches power up closed.
+* The reset is held over the first two rising clock edges.
+* The clock-gate cell is modelled as a latch that is transparent while the
+  clock is low.
+* The decompressor is taken alone, and after the reset every input is free
+  (clock, scan enable, reset and restart included).
+
+Every output of the two copies is then equal from the second reset edge on.
+On commit 327166a the proof passed in 1323 s (22 minutes). With the test held
+from iteration 20 on (``make mutant_proof MUTANT_ITERATION=20``) it failed
+after 168 s, with a trace in which ``rb_pop`` differs. The proof runs outside
+CI because of its length.
+
 Known weaknesses
 ================
 
-* One control mutant of the sign-off draw survives the bench and is not
-  proved inert (see Mutants).
+* One control mutant of the sign-off draw survives the bench. The
+  equivalence checker cannot decide it (exit 2), so it is proved inert with
+  an open tool instead, for the decompressor alone, from equal power-up
+  states of both copies and with a latch model of the clock gate (see
+  Mutants). That proof is not part of CI.
 * The top-level bench drives no core reset shorter than the specification's
   least width of 4 core cycles. Shorter pulses are covered in the unit bench
   of the register port only.
