@@ -107,7 +107,7 @@ set sram_clock_pins {fakeram_256x64 {clk} fakeregfile_64x64 {rclk wclk}}
 # The strongest LVT gate: an ICGx3 took 98 ps at SS into the 25 fF pin and put the SRAMs 55 ps behind the registers.
 set sram_clock_gate ICGx8DC_ASAP7_75t_L
 set setup_margin 5                  ;# ps
-set hold_margin 15                  ;# ps, for the SRAM inputs and the gap between flow and sign-off timing
+set hold_margin 15                  ;# ps, the SRAM inputs' 9 ps gap between flow and sign-off extraction, and what routing takes
 
 # ROUTING
 set route_layer_adjustment 0.25
@@ -125,9 +125,10 @@ foreach vt $vt_flavours {
 }
 
 # ECO
-# The ECO on the routed layout mends only what still fails, so it keeps nothing in hand.
+# The ECO mends setup on what still fails. Hold keeps 10 ps in hand, because the flow's extraction reads more hold slack
+# than sign-off's: up to 2.3 ps on port paths, 4.8 ps between flops and 9.1 ps at the log-bank SRAM inputs.
 set eco_setup_margin 0              ;# ps
-set eco_hold_margin 0               ;# ps
+set eco_hold_margin 10              ;# ps
 
 # CHECKS
 set clock_insertion_limit 350       ;# ps, core_clk pin to every flop and SRAM clock pin

@@ -7,7 +7,7 @@ read_db $build_dir/final.odb
 # Endpoints are judged on the constraints as first read, as in the clock tree stage.
 read_constraints
 check_timing_setup eco
-read_tree_constraints
+read_tree_constraints $build_dir/final.spef
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_layer_adjustment
 

@@ -7,7 +7,7 @@ read_db $build_dir/route.odb
 # Endpoints are judged on the constraints as first read, as in the clock tree stage.
 read_constraints
 check_timing_setup final
-read_tree_constraints
+read_tree_constraints $build_dir/route.spef
 
 # FILL
 filler_placement $fill_masters
