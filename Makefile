@@ -9,16 +9,20 @@ include flow/views.mk
 include scripts/ci.mk
 
 # SIGN-OFF
-# The whole flow to GDS with its ECO stage, the project's own checks, then the
-# sign-off command. Every check runs even when an earlier one fails.
+# The whole flow to GDS with its ECO stage, the project's own checks, the
+# hand-off views of that layout, then the sign-off command, which holds the
+# committed views to the rebuilt ones. Every check runs even when an earlier
+# one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS := clock_report vt_share utilization bank_report scan_shift xcheck
+VIEW_CHECKS := views check_lef check_sdc check_models
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) finish eco
 	status=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(VIEW_CHECKS); do \
 	  $(MAKE) $$check || status=1; \
 	done; \
-	signoff run signoff/harbory_sre.toml -j 8 || status=1; \
+	signoff run signoff/harbory_sre.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
