@@ -12,7 +12,9 @@ include scripts/ci.mk
 # The whole flow to GDS with its ECO stage, the project's own checks, the
 # hand-off views of that layout, then the sign-off command, which holds the
 # committed views to the rebuilt ones. Every check runs even when an earlier
-# one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# one fails. The scan shift runs on the netlist of that layout.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, and SIGNOFF_ARGS=--release
+# applies the release bars; the sign-off command takes one or the other.
 OWN_CHECKS := clock_report vt_share utilization bank_report scan_shift xcheck
 VIEW_CHECKS := views check_lef check_sdc check_models
 SIGNOFF_ARGS ?=
