@@ -1,5 +1,12 @@
 # CLOCKS
-create_clock -name core_clk -period 889 [get_ports core_clk]
+# The core period is 889 ps, or that of a faster speed grade given in ps by CORE_PERIOD. Every bound below that counts
+# in core cycles follows it.
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 889
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name hclk -period 4000 [get_ports hclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -73,7 +80,7 @@ set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[7]}]
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
   set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
-  set_max_delay 889 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
 }
 
 # CROSSINGS
@@ -84,21 +91,21 @@ if {[info exists ::env(FLOW_SCAN_FREE)]} {
 # hclk edge. The core sees the flag one flop ahead of the toggle only while the two arrive within half a core cycle
 # of each other, so both are held to that.
 set fabric_flags [get_cells {u_cdc.fab_req_toggle* u_cdc.fab_in_reset*}]
-set_max_delay 444 -ignore_clock_latency -from $fabric_flags -to [get_clocks core_clk]
+set_max_delay [expr {$core_period / 2}] -ignore_clock_latency -from $fabric_flags -to [get_clocks core_clk]
 set_false_path -hold -from $fabric_flags -to [get_clocks core_clk]
 
 # The command fields are held stable from the toggle until the acknowledge returns, two synchronizer stages later
 # at the earliest.
 set fabric_launch [get_cells {u_cdc.fab_cmd_write* u_cdc.fab_cmd_addr* u_cdc.fab_cmd_wdata*}]
-set_max_delay 889 -ignore_clock_latency -from $fabric_launch -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $fabric_launch -to [get_clocks core_clk]
 set_false_path -hold -from $fabric_launch -to [get_clocks core_clk]
 
 # The acknowledge toggle and the core-ready flag enter their sre_sync. The response is held stable from the
 # acknowledge until the next request, and u_regs takes it only once the acknowledge has passed its synchronizer.
 set core_launch [get_cells {u_cdc.core_ack_toggle* u_cdc.core_ready* u_cdc.core_resp_ok* u_cdc.core_resp_rdata*}]
-set_max_delay 889 -ignore_clock_latency -from $core_launch -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from $core_launch -to [get_clocks hclk]
 set_false_path -hold -from $core_launch -to [get_clocks hclk]
 
 # core_rst_n is asynchronous to both clocks. With test_mode low it reaches only the first flop of u_core_reset.
-set_max_delay 889 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

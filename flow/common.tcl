@@ -1,6 +1,6 @@
 source flow/config.tcl
 
-set build_dir build/flow
+set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 file mkdir $build_dir
 
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]

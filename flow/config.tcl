@@ -12,10 +12,6 @@ set site_width 0.054
 set vt_flavours {L R}
 
 set tech_lef [file join $lef_dir asap7_tech_1x_201209.lef]
-set cell_lefs {}
-foreach vt $vt_flavours {
-  lappend cell_lefs [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
-}
 
 set log_bank_master fakeram_256x64
 set skew_buffer_master fakeregfile_64x64
@@ -39,8 +35,6 @@ proc corner_libs {corner} {
   }
   return $libs
 }
-set slow_libs [corner_libs SS]
-set fast_libs [corner_libs FF]
 
 # SYNTHESIS
 # DFFHQx4 has no scan twin, and the scan swap only knows DFFHQNx1..3.
@@ -115,15 +109,6 @@ set route_layer_adjustment 0.25
 set route_least_slack -20           ;# ps
 set route_iterations 64
 
-# FILL
-# Each gap is filled in the flavour of its neighbours, so every flavour in use brings its own decaps and fillers.
-set fill_masters {}
-foreach vt $vt_flavours {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${name}_ASAP7_75t_$vt
-  }
-}
-
 # ECO
 # The ECO mends setup on what still fails. Hold keeps 10 ps in hand, because the flow's extraction reads more hold slack
 # than sign-off's: up to 2.3 ps on port paths, 4.8 ps between flops and 9.1 ps at the log-bank SRAM inputs.
@@ -134,3 +119,23 @@ set eco_hold_margin 10              ;# ps
 set clock_insertion_limit 350       ;# ps, core_clk pin to every flop and SRAM clock pin
 set clock_skew_limit 80             ;# ps
 set slvt_share_limit 0.28           ;# of all logic cells
+
+# SPEED GRADE
+# A faster grade of the block sets its own values of the settings above in a file of its own.
+if {[info exists ::env(SPEED_GRADE)]} {
+  source [file join flow grade_$::env(SPEED_GRADE).tcl]
+}
+
+# LIBRARIES OF THE FLAVOURS IN USE
+set cell_lefs [lmap vt $vt_flavours { file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set slow_libs [corner_libs SS]
+set fast_libs [corner_libs FF]
+
+# FILL
+# Each gap is filled in the flavour of its neighbours, so every flavour in use brings its own decaps and fillers.
+set fill_masters {}
+foreach vt $vt_flavours {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$vt
+  }
+}

@@ -1,10 +1,36 @@
 include tools/tools.mk
 
-FLOW_DIR := build/flow
+# SPEED GRADES
+# Without GRADE, every target builds the released 1.125 GHz grade, harbory_sre. GRADE=g1250 builds the 1.25 GHz grade
+# in build/g1250/ from the same sources, with the core period and layout settings of flow/grade_g1250.tcl, and judges
+# it with its own sign-off configuration.
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD_DIR := build
+SIGNOFF_NAME := harbory_sre
+GRADE_SCRIPTS :=
+else
+GRADE_SCRIPTS := flow/grade_$(GRADE).tcl
+ifeq ($(wildcard $(GRADE_SCRIPTS)),)
+$(error GRADE=$(GRADE) has no settings in $(GRADE_SCRIPTS))
+endif
+BUILD_DIR := build/$(GRADE)
+SIGNOFF_NAME := harbory_sre_$(GRADE)
+# The constraints read the grade's core period, in ps, from the environment, as sign-off's configuration sets it.
+export SPEED_GRADE := $(GRADE)
+export CORE_PERIOD := $(shell sed -n 's/^set core_period \([0-9][0-9]*\).*/\1/p' $(GRADE_SCRIPTS))
+ifeq ($(CORE_PERIOD),)
+$(error $(GRADE_SCRIPTS) sets no core_period)
+endif
+endif
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+
+FLOW_DIR := $(BUILD_DIR)/flow
+export FLOW_DIR
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 OPENROAD ?= openroad
 
-COMMON_SCRIPTS := flow/config.tcl flow/common.tcl constraints/func.sdc
+COMMON_SCRIPTS := flow/config.tcl flow/common.tcl constraints/func.sdc $(GRADE_SCRIPTS)
 
 .PHONY: synth floorplan global_place place picture check_floorplan flow_force
 flow_force:
@@ -27,7 +53,7 @@ endef
 # SYNTHESIS
 synth: $(FLOW_DIR)/synth.v
 
-$(FLOW_DIR)/synth.sha: $(RTL_FILES) tools/synth.tcl flow/config.tcl constraints/func.sdc flow_force
+$(FLOW_DIR)/synth.sha: $(RTL_FILES) tools/synth.tcl flow/config.tcl constraints/func.sdc $(GRADE_SCRIPTS) flow_force
 	$(stamp)
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.sha
