@@ -209,3 +209,79 @@ before it was taken.
        ``make scan_shift``: all eight chains with ``scan_en`` high, which opens
        every gate. ``make clock_report`` at the SRAM pins, the equivalence
        proof, and the IR run in ``runs/ir_drop.rst``.
+
+Review of the 1.25 GHz grade
+============================
+
+The plan for the 1.25 GHz grade (``plan.rst``, section "Speed grade
+1.25 GHz") was reviewed in the same way against the budgets and at the
+limits, with the release 1.0 run records. The rows continue the numbering of
+the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 9
+     - A retime that brought the read latency to 8 cycles makes the credit
+       loop 9 cycles with 8 return-buffer entries, so peak fetch falls to 8/9
+       of a word a cycle and the incompressible records to about 0.65
+       vectors a cycle against 0.727. The fill-to-replay latency also moves
+       by a cycle.
+     - high
+     - The read latency stays exactly 7 cycles in the fast grade. A retime
+       may move registers within the read path and add none. No retime was
+       needed, so the fast grade runs the released RTL.
+     - ``latency`` and ``incompressible`` in the fast grade's sign-off run,
+       and its ``equiv`` and ``rtl`` checks of the netlist against the RTL
+   * - 10
+     - A change for the fast grade to the shared RTL or to a shared flow
+       setting (Vt, useful skew, hold margin) would change the released
+       grade's layout, so make would no longer rebuild the layout that was
+       signed off as release 1.0.
+     - medium
+     - The released grade's RTL, constraints and settings read as before.
+       Every setting of the fast grade is in ``flow/grade_g1250.tcl`` and
+       its build in ``build/g1250``. An RTL change for it would be a patch
+       applied to a copy.
+     - ``make signoff`` of ``harbory_sre`` from a clean clone rebuilds the
+       ECO layout with sha256 ``5aaab2f43bf4``, and its ``record`` check
+       holds it within 2% of the release 1.0 figures
+   * - 11
+     - The half-period bound on the fabric reset flag and request toggle
+       (444 ps at 889 ps) would stay at 800 ps, where half a cycle is 400 ps,
+       so a flag and toggle 430 ps apart pass while breaking the condition
+       that the bound exists for.
+     - medium
+     - Every bound that counts in core cycles is derived from one period
+       variable: 800 ps for the crossings and ``scan_en``, 400 ps for the
+       fabric flags.
+     - ``exceptions`` and ``crossings`` in the fast grade's sign-off run, and
+       ``make check_sdc GRADE=g1250`` on its delivered constraints
+   * - 12
+     - A budget of 480 ps for stages at an SRAM counted the SRAM's clock to
+       output and its setup in one stage, and left out OCV, skew and the
+       flop's setup. A stage from an SRAM has about 320 ps.
+     - medium
+     - Two budgets: about 320 ps from an SRAM and about 500 ps into one.
+     - First timing run at 800 ps, sorted by class
+       (``runs/speed_grade.rst``), and the fast grade's bank report
+   * - 13
+     - The plan listed the decompressor at +49.5 ps, a figure of an earlier
+       layout, and the bank paths among the paths that fail at 800 ps. In
+       the closing layout no path is below +61.1 ps, and the bank paths keep
+       +22 to +53 ps.
+     - low
+     - Corrected: the first timing run counts what fails.
+     - First timing run at 800 ps (``runs/speed_grade.rst``)
+
+One finding was not taken: that the fast grade needs limits of its own with
+an 800 ps clock. The limits' ``period_ns`` of 0.889 is the longest period
+that the constraints may give, and sign-off times the constraints' own clock,
+so the fast grade is timed at 800 ps, and its configuration binds it with a
+goal of ``period_ns`` at most 0.800.

@@ -637,6 +637,91 @@ budget of 4.0 ns, which leaves the tester 60% of the period for its own
 pin timing and wiring. The shift paths are short flop-to-flop hops, so hold,
 not setup, is the concern in this mode.
 
+Speed grade 1.25 GHz
+====================
+
+The block has a second speed grade for the chip's faster version: the same
+RTL, die, pins, macro places and modes with ``core_clk`` at 1.25 GHz
+(800 ps). Its sign-off configuration is ``harbory_sre_g1250``, with the same
+limits as ``harbory_sre`` and a goal of ``period_ns`` at most 0.800. The
+1.125 GHz grade stays as released, and make still rebuilds its signed-off
+layout bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz (``harbory_sre``)
+     - 1.25 GHz (``harbory_sre_g1250``)
+   * - ``core_clk`` in ``func``
+     - 889 ps
+     - 800 ps
+   * - ``hclk``, ``shift`` mode
+     - 4.0 ns, both 10 ns in ``shift``
+     - the same
+   * - Crossing and ``scan_en`` bounds (one core period)
+     - 889 ps
+     - 800 ps
+   * - Fabric reset flag and request toggle (half a core period)
+     - 444 ps
+     - 400 ps
+   * - Port budgets, uncertainty, derates, drivers and loads
+     - as in the sections above
+     - the same, in ns
+   * - Read latency, request register to return buffer
+     - 7 cycles
+     - 7 cycles
+   * - Threshold flavours
+     - LVT and RVT
+     - LVT and RVT, SLVT kept out
+   * - Flow settings, build folder
+     - ``flow/config.tcl``, ``build/``
+     - ``flow/grade_g1250.tcl`` on top, ``build/g1250/``
+
+The constraints take the core period from one variable, ``CORE_PERIOD`` in
+ps, which make and the sign-off configuration set for the fast grade, and
+derive every bound that counts in core cycles from it. Everything else of
+the grade is keyed on ``GRADE=g1250`` in make.
+
+Budgets at 800 ps
+-----------------
+
+Slack falls by exactly 89 ps from the 1.125 GHz grade, so about 560 ps of
+logic and wire remain in a cycle between registers. The trace DMA and the
+lane muxes keep their delays, so the block's share of each port path shrinks
+by the full 89 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Inside the block at 800 ps
+   * - Fill inputs and ``fill_ready``
+     - 800 - 355 - 25 = about 420 ps
+   * - Replay outputs
+     - 800 - 490 - 25 = about 285 ps
+   * - ``replay_ready`` to ``ready_q``
+     - 800 - 445 - 25 = about 330 ps
+   * - A stage that starts at an SRAM
+     - about 320 ps, after the derated clock to output (240 ps), the SRAM
+       clock pin's later arrival behind its gate, OCV and the flop's setup
+   * - A stage that ends at an SRAM
+     - about 500 ps, after the SRAM's derated setup (55 ps), OCV and skew
+
+Hold does not depend on the period, and the insertion (at most 350 ps) and
+skew (at most 80 ps) limits leave little room for useful skew. A retime may
+move registers within the read path but add none, because an eighth stage
+would make the credit loop 9 cycles and cut the incompressible rate to about
+0.65 vectors a cycle.
+
+The order of work at 800 ps was: Vt assignment (LVT, then SLVT where a path
+needs it, under the 28% cap with margin), sizing and buffering, placement of
+the port slices and of the fill writer's space check, useful skew, and last
+an RTL retime of a class that the layout cannot close. Synthesis and the
+flow's repair at 800 ps, with LVT where the paths need it, closed every class
+that failed (``runs/speed_grade.rst``), so no SLVT and no RTL change were
+needed.
+
 Protocol models
 ===============
 

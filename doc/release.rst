@@ -2,7 +2,7 @@
 Release 1.0
 ============
 
-Release 1.0 of ``harbory_sre`` is commit ``6f1515e``, tagged ``v1.0``. Its RTL, flow and views
+Release 1.0 of ``harbory_sre`` is commit ``6f1515e``. Its RTL, flow and views
 were signed off by the closing sign-off run, ``make signoff`` from a clean
 clone of commit ``0163409`` (``runs/closing_signoff.rst``), whose figures
 stand in ``runs/signoff.csv``. The release commit adds only those figures
