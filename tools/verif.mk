@@ -15,7 +15,7 @@ simulate = $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREA
 # EQUIVALENCE
 # eqcheck refuses a path through a symbolic link, so it runs in a folder of its own outside the build link.
 EQCHECK_NETLIST ?= $(FLOW_DIR)/global_place.v
-EQCHECK_DIR ?= /var/cache/harbory_sre/eqcheck
+EQCHECK_DIR ?= /var/cache/harbory_sre/eqcheck$(if $(GRADE),_$(GRADE))
 
 .PHONY: equivalence
 equivalence: $(FLOW_DIR)/global_place.def
