@@ -13,8 +13,8 @@ summary=()
 
 record() {
   local name=$1 verdict=$2 seconds=$3
-  summary+=("$(printf '%-16s %-4s %6d s' "$name" "$verdict" "$seconds")")
-  printf '%-16s %-4s %6d s\n' "$name" "$verdict" "$seconds"
+  summary+=("$(printf '%-20s %-4s %6d s' "$name" "$verdict" "$seconds")")
+  printf '%-20s %-4s %6d s\n' "$name" "$verdict" "$seconds"
 }
 
 step() {
@@ -70,6 +70,14 @@ needs_placement scan_shift make scan_shift
 
 # FOUR-STATE CHECK
 step xcheck make xcheck
+
+# 1.25 GHZ GRADE THROUGH GLOBAL PLACEMENT
+placed=0
+step global_place_g1250 make global_place GRADE=g1250 && placed=1
+needs_placement equivalence_g1250 make equivalence GRADE=g1250
+needs_placement signoff_early_g1250 signoff run signoff/harbory_sre_g1250.toml -j 4 \
+  --early build/g1250/flow/global_place.def --out build/signoff/early_g1250
+needs_placement check_floorplan_g1250 make check_floorplan GRADE=g1250
 
 echo
 echo "== summary"
