@@ -109,17 +109,19 @@ foreach clock {core_clk hclk} {
 close $channel
 puts [format "views: %s setup wns %.2f ps, hold wns %.2f ps" $corner [worst_slack -max] [worst_slack -min]]
 
-# CONSTRAINTS FOR THE TIMING MODEL
-# Functional mode without the driving cells, so that no arc of the model carries the clock port's driver. The chip's
-# own drivers then meet the model's slew tables. The shift mode has the same trees and registers, so the arrivals of
-# the functional mode serve both.
-set channel [open constraints/func.sdc]
-set text [read $channel]
-close $channel
-regsub -all -line {^set_driving_cell .*$} $text {} text
-set channel [open $views_dir/work/func_model_$suffix.sdc w]
-puts -nonewline $channel $text
-close $channel
+# CONSTRAINTS FOR THE TIMING MODELS
+# Each mode without the driving cells, so that no arc of a model carries the clock port's driver. The chip's own
+# drivers then meet the model's slew tables. The shift mode has the same trees and registers, so the arrivals of the
+# functional mode serve both.
+foreach mode {func shift} {
+  set channel [open constraints/$mode.sdc]
+  set text [read $channel]
+  close $channel
+  regsub -all -line {^set_driving_cell .*$} $text {} text
+  set channel [open $views_dir/work/${mode}_model_$suffix.sdc w]
+  puts -nonewline $channel $text
+  close $channel
+}
 
 # ABSTRACT AND NETLIST
 # Both are the same at every corner and are written in the slow session. The netlist leaves out the cells without

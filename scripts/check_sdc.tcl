@@ -39,6 +39,15 @@ foreach line [split $text "\n"] {
   }
 }
 
+# NO FLOW SETTINGS
+# The chip reads these constraints without the flow, so none of its settings or steps may be named, not even in a
+# comment.
+foreach line [split $text "\n"] {
+  if {[regexp {FLOW_SCAN_FREE|CORE_PERIOD|SPEED_GRADE} $line] || [regexp -nocase {\mlayout steps?\M} $line]} {
+    lappend faults "names the flow: $line"
+  }
+}
+
 # READING
 # A fresh session with the kit's Liberty files and the delivered netlist. Every warning or error while the file is
 # read counts, such as a name that matches nothing.

@@ -1,7 +1,8 @@
 import re
 import sys
 
-GROUPS = ["fill", "replay", "ahb"]
+# Interface groups of each mode. In shift mode they are the chains 0 to 6 on core_clk and chain 7 on hclk.
+GROUPS = {"func": ["fill", "replay", "ahb"], "shift": ["core_chains", "hclk_chain"]}
 CORNERS = ["SS", "FF"]
 CHECKS = [("setup", "in"), ("setup", "out"), ("hold", "in"), ("hold", "out")]
 # The worst slack that each corner must agree on: setup at SS and hold at FF.
@@ -40,12 +41,15 @@ def read_sdc_arrivals(path):
 def main():
     margin = float(sys.argv[1])
     work = sys.argv[2]
-    sdc = sys.argv[3]
+    mode = sys.argv[3]
+    sdc = sys.argv[4]
+    if mode not in GROUPS:
+        sys.exit(f"FAIL check_models: no mode {mode}")
     flat = {}
     model = {}
     for corner in CORNERS:
-        flat.update(read_table(f"{work}/flat_{corner.lower()}.tsv", "flat"))
-        model.update(read_table(f"{work}/model_{corner.lower()}.tsv", "model"))
+        flat.update(read_table(f"{work}/flat_{mode}_{corner.lower()}.tsv", "flat"))
+        model.update(read_table(f"{work}/model_{mode}_{corner.lower()}.tsv", "model"))
     faults = []
 
     # MEAN CLOCK ARRIVAL
@@ -62,10 +66,11 @@ def main():
                                   f"{sdc}, {flat[key]:.2f} ps in the flat timing")
 
     # PORT SLACK
-    print("Worst slack of each interface group, timing model in a wrapper against flat timing of the same layout (ps).")
+    print(f"Worst slack of each interface group in {mode} mode, timing model in a wrapper against flat timing of the "
+          "same layout (ps).")
     print(f"A difference is the model's less the flat one, and none may exceed {margin:.1f} ps.")
     largest = (0.0, "")
-    for group in GROUPS:
+    for group in GROUPS[mode]:
         print()
         print(f"{group}")
         print(f"  {'Corner':6}  {'Check':5}  {'Side':5}  {'Model':>8}  {'Flat':>8}  {'Difference':>10}")
@@ -94,14 +99,16 @@ def main():
                 print(f"  {corner:6}  {check:5}  {side:5}  {model_slack:8.2f}  {flat_slack:8.2f}  "
                       f"{difference:+10.2f}{mark}")
 
-    print()
-    print("Paths that pass through the SRAMs rest on their typical-only timing views, and their figures are estimates.")
+    if mode == "func":
+        print()
+        print("Paths that pass through the SRAMs rest on their typical-only timing views, and their figures are "
+              "estimates.")
     for fault in faults:
         print(f"FAIL check_models: {fault}")
     if faults:
-        print(f"check_models: FAIL, {len(faults)} faults")
+        print(f"check_models: {mode} FAIL, {len(faults)} faults")
         sys.exit(1)
-    print(f"check_models: PASS, largest difference {largest[0]:+.2f} ps ({largest[1]})")
+    print(f"check_models: {mode} PASS, largest difference {largest[0]:+.2f} ps ({largest[1]})")
 
 
 main()

@@ -1,6 +1,7 @@
 source flow/config.tcl
 
 set view $::env(PORT_SLACK_VIEW)
+set mode [expr {[info exists ::env(PORT_SLACK_MODE)] ? $::env(PORT_SLACK_MODE) : "func"}]
 set corner $::env(PORT_SLACK_CORNER)
 set table $::env(PORT_SLACK_TABLE)
 # The flat netlist is read in openroad, the model in sta, which has no thread setting.
@@ -20,6 +21,31 @@ switch $corner {
   }
   default {
     error "port_slack: no corner $corner"
+  }
+}
+
+# GROUPS
+# Inputs are judged at the checks that they reach, outputs at their own pins. Clocks and test controls belong to no
+# group. In shift mode the groups are the chains that shift on each clock.
+switch $mode {
+  func {
+    set groups {
+      fill {fill_valid fill_port[*] fill_data[*] fill_ready}
+      replay {replay_valid[*] replay_data[*] replay_ready[*]}
+      ahb {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn hreadyout hresp hrdata[*]}
+    }
+    set wrapper_sdc tests/cases/model_wrapper.sdc
+  }
+  shift {
+    set groups {
+      core_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+        scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+      hclk_chain {scan_in[7] scan_out[7]}
+    }
+    set wrapper_sdc tests/cases/model_wrapper_shift.sdc
+  }
+  default {
+    error "port_slack: no mode $mode"
   }
 }
 
@@ -51,7 +77,7 @@ if {$view eq "flat"} {
   link_design harbory_sre
   read_spef $spef
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
   read_spef $spef
 
@@ -63,14 +89,25 @@ if {$view eq "flat"} {
   }
 
 # TIMING MODEL
-# The wrapper holds the block as one cell of its model. The drivers' library comes first for its units.
+# The wrapper holds the block as one cell of its model. The drivers' library comes first for its units. The clock
+# periods are those of the delivered constraints of the mode, so a speed grade is timed at its own.
 } elseif {$view eq "model"} {
   set model $::env(PORT_SLACK_MODEL)
   set arrival $::env(PORT_SLACK_ARRIVAL)
-  foreach file [list $model $arrival] {
+  set delivered $::env(PORT_SLACK_SDC)
+  foreach file [list $model $arrival $delivered] {
     if {![file exists $file]} {
       error "port_slack: $file is missing"
     }
+  }
+  set channel [open $delivered]
+  set text [read $channel]
+  close $channel
+  foreach clock {core_clk hclk} {
+    if {![regexp -line "^create_clock -name $clock -period (\\S+) " $text -> period]} {
+      error "port_slack: $delivered creates no $clock"
+    }
+    set ${clock}_period $period
   }
   read_liberty [lsearch -inline -glob $libs *INVBUF_LVT*]
   read_liberty $model
@@ -78,7 +115,7 @@ if {$view eq "flat"} {
   link_design harbory_sre_wrapper
   set harbory_sre_corner $corner_name
   source $arrival
-  read_sdc tests/cases/model_wrapper.sdc
+  read_sdc $wrapper_sdc
 } else {
   error "port_slack: no view $view"
 }
@@ -86,15 +123,6 @@ if {$view eq "flat"} {
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-
-# GROUPS
-# Inputs are judged at the checks that they reach, outputs at their own pins. Clocks and test controls belong to no
-# group.
-set groups {
-  fill {fill_valid fill_port[*] fill_data[*] fill_ready}
-  replay {replay_valid[*] replay_data[*] replay_ready[*]}
-  ahb {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn hreadyout hresp hrdata[*]}
-}
 
 # Path ends live only until the next search, so each is read at once.
 proc worst_path {side key ports} {

@@ -88,6 +88,14 @@ committed = "views/harbory_sre_ff.lib"
 built = "build/views/harbory_sre_ff.lib"
 
 [[rebuilt]]
+committed = "views/harbory_sre_shift_ss.lib"
+built = "build/views/harbory_sre_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/harbory_sre_shift_ff.lib"
+built = "build/views/harbory_sre_shift_ff.lib"
+
+[[rebuilt]]
 committed = "views/pin_order.csv"
 built = "build/views/pin_order.csv"
 

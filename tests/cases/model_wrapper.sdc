@@ -1,6 +1,7 @@
 # CLOCKS
-create_clock -name core_clk -period 889 [get_ports core_clk]
-create_clock -name hclk -period 4000 [get_ports hclk]
+# The periods are those of the block's delivered constraints, which give the core period of its speed grade.
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_propagated_clock [all_clocks]
