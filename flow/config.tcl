@@ -109,6 +109,11 @@ set route_layer_adjustment 0.25
 set route_least_slack -20           ;# ps
 set route_iterations 64
 
+# EXTRACTION
+# The layout tool's extractor reads about 16% more capacitance per net than sign-off's from the same rules, and half
+# an ohm less at every via. A grade may fit it to sign-off's, layer by layer (flow/extraction.tcl).
+set fitted_extraction 0
+
 # ECO
 # The ECO mends setup on what still fails. Hold keeps 10 ps in hand, because the flow's extraction reads more hold slack
 # than sign-off's: up to 2.3 ps on port paths, 4.8 ps between flops and 9.1 ps at the log-bank SRAM inputs.

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/extraction.tcl
 
 read_corner_libraries
 read_db $build_dir/final.odb
@@ -12,8 +13,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_trunk
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_layer_adjustment
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef $build_dir/eco.start.spef
+extract_layout $build_dir/eco.start.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/eco.start.spef
 }
@@ -75,8 +75,7 @@ if {$markers} {
 }
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef $build_dir/eco.spef
+extract_layout $build_dir/eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/eco.spef
 }

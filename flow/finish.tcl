@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/extraction.tcl
 
 read_corner_libraries
 read_db $build_dir/route.odb
@@ -60,8 +61,7 @@ check_supplies final
 save_stage final
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef $build_dir/final.spef
+extract_layout $build_dir/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final.spef
 }

@@ -104,7 +104,7 @@ check_floorplan: $(CHECK_DEF) scripts/check_floorplan.tcl
 	  status=$$?; grep -E '^(PASS|FAIL|  |utilization|chain lengths|check_floorplan)' $(FLOW_DIR)/check_floorplan.log; exit $$status
 
 # CLOCK TREE WITH TIMING REPAIR AT BOTH CORNERS
-BACKEND_SCRIPTS := $(COMMON_SCRIPTS) flow/corners.tcl
+BACKEND_SCRIPTS := $(COMMON_SCRIPTS) flow/corners.tcl flow/extraction.tcl
 
 .PHONY: cts
 cts: $(FLOW_DIR)/cts.def
