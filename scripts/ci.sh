@@ -79,6 +79,9 @@ needs_placement signoff_early_g1250 signoff run signoff/harbory_sre_g1250.toml -
   --early build/g1250/flow/global_place.def --out build/signoff/early_g1250
 needs_placement check_floorplan_g1250 make check_floorplan GRADE=g1250
 
+# ONE ABSTRACT AND PIN ORDER FOR BOTH GRADES
+step same_abstract make check_same_abstract
+
 echo
 echo "== summary"
 printf '%s\n' "${summary[@]}"

@@ -81,3 +81,36 @@ reason = "the slave serves NONSEQ and SEQ alike and IDLE and BUSY alike, so htra
 [[goal]]
 figure = "period_ns"
 max = 0.800
+
+# The bench runs at the period that design.json gives, 889 ps. Its figures count cycles and serve both grades, but the
+# workload that gives the activity for power runs at this grade's period.
+[power]
+workload = "test=workload +period_ns=0.8"
+
+[[rebuilt]]
+committed = "views/g1250/harbory_sre.lef"
+built = "build/g1250/views/harbory_sre.lef"
+
+[[rebuilt]]
+committed = "views/g1250/harbory_sre_ss.lib"
+built = "build/g1250/views/harbory_sre_ss.lib"
+
+[[rebuilt]]
+committed = "views/g1250/harbory_sre_ff.lib"
+built = "build/g1250/views/harbory_sre_ff.lib"
+
+[[rebuilt]]
+committed = "views/g1250/harbory_sre_shift_ss.lib"
+built = "build/g1250/views/harbory_sre_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/g1250/harbory_sre_shift_ff.lib"
+built = "build/g1250/views/harbory_sre_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/g1250/pin_order.csv"
+built = "build/g1250/views/pin_order.csv"
+
+[[rebuilt]]
+committed = "views/g1250/bank_report.rst"
+built = "build/g1250/views/bank_report.rst"
