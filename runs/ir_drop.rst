@@ -162,3 +162,64 @@ registers and clock leaves limits it there, not the distance to a bump. We
 added no strap metal to the band: the drop is 1.8 points under the limit,
 and more M5 and M6 there would take tracks from the densest routing of the
 block. The ``harbory_sre:ir`` row is removed from ``signoff/pending``.
+
+The 1.25 GHz grade
+------------------
+
+The fast grade's ECO layout (``3f5246e16ecd``) went through power and IR
+alone (``--only power,ir`` on ``harbory_sre_g1250``), with the sustained
+workload run at 800 ps. The first whole sign-off run of the grade had failed
+power because the workload ran at the 889 ps that ``design.json`` gives, so
+the grade's configuration now passes the bench the 800 ps period for the
+power run. Its grid, bump sites and SRAM adders are those of the released
+grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, instance power in the sustained workload
+     - 1.125 GHz (mW)
+     - 1.25 GHz (mW)
+   * - 16 log banks
+     - 11.48
+     - 12.44
+   * - 8 skew buffers
+     - 10.66
+     - 11.69
+   * - 17,232 flops
+     - 10.19
+     - 11.25
+   * - logic, repair and hold buffers
+     - 6.43
+     - 7.08
+   * - clock buffers
+     - 4.86
+     - 5.53
+   * - clock gates
+     - 0.26
+     - 0.34
+   * - sum of instances
+     - 43.9
+     - 48.3
+   * - sign-off total, with 32 mW of macro adders
+     - 76.0
+     - 80.3
+
+The instances draw 10% more, about the clock ratio of 1.11, since the grade
+has no SLVT cell to add leakage. The specification's 32 mW of SRAM adders
+do not follow the clock, so the total grows by 5.7%. The
+drop is 0.83% (5.84 mV) on ``VDD``, at ``g_port[7].u_skew_buffer.u_sram``
+(231.41, 16.08), and 1.23% (8.62 mV) on ``VSS``, at
+``g_port[5].u_skew_buffer.u_sram`` (172.66, 16.08), the same worst point as
+the released grade. The drop map of the VSS run, as the largest drop in each
+40 um square from south (bottom row) to north, in mV::
+
+   3.1  4.1  4.7  4.6  3.6  2.6
+   3.9  4.6  5.7  5.5  4.1  3.0
+   4.9  3.4  5.1  4.0  3.7  3.4
+   5.3  4.0  3.5  3.6  4.7  4.2
+   7.6  7.6  7.6  7.9  8.6  8.1
+
+The south band is again the highest, and both rails stay under half of the
+3% limit. Like every power figure here, these rest on the SRAMs'
+typical-only views and are estimates.
