@@ -9,12 +9,16 @@ what it gets. The ports and registers are specified in ``interface.rst``.
 Views
 =====
 
-``make views`` writes the hand-off views of the signed-off layout (the
-layout after the ECO stage, ``build/flow/eco.*``) into ``build/views``.
+The block comes in two speed grades of one layout footprint: 1.125 GHz
+(``harbory_sre``, release 1.0) and 1.25 GHz (``harbory_sre_g1250``, release
+1.1). ``make views`` writes the hand-off views of the signed-off layout (the
+layout after the ECO stage) into ``build/views``, and ``make views
+GRADE=g1250`` those of the fast grade into ``build/g1250/views``.
 ``make signoff`` builds them before it runs the sign-off command, which
-holds the committed copies under ``views/`` to the rebuilt ones. Each view
-names in its first line the make target and the layout, by the DEF's
-SHA-256, that produced it.
+holds the committed copies under ``views/`` and ``views/g1250/`` to the
+rebuilt ones. Each view names in its first line the make target and the
+layout, by the DEF's SHA-256, that produced it. Every model of both grades
+is the cell ``harbory_sre``.
 
 .. list-table::
    :header-rows: 1
@@ -27,19 +31,25 @@ SHA-256, that produced it.
      - the flow's GDS merge; the SRAMs are the empty abstracts that the kit
        ships, so the chip's GDS merge must supply their layouts
    * - Abstract
-     - ``harbory_sre.lef`` (kept in ``views/``)
+     - ``harbory_sre.lef`` (kept)
      - from the routed database: the frozen die as SIZE, every signal pin on
        its edge and layer, ``VDD`` and ``VSS`` as pins on their M8 and M9
        straps, and obstructions over all of M1 to M7 but one track pitch
        around each pin; ``make check_lef`` reads it back beside the routed
        DEF and compares size, pins and coverage
-   * - Timing models
-     - ``harbory_sre_ss.lib``, ``harbory_sre_ff.lib`` (kept in ``views/``)
+   * - Timing models, functional mode
+     - ``harbory_sre_ss.lib``, ``harbory_sre_ff.lib`` (kept)
      - one session per corner, from parasitics extracted as sign-off
        extracts them; setup and hold arcs at every input, clock-to-output
        arcs at every output, the clock-tree arcs of ``core_clk`` and
-       ``hclk``, pin capacitances and the corner's operating conditions;
-       functional mode only
+       ``hclk``, pin capacitances and the corner's operating conditions
+   * - Timing models, shift mode
+     - ``harbory_sre_shift_ss.lib``, ``harbory_sre_shift_ff.lib`` (kept)
+     - the same sessions with the shift constraints (``scan_en`` and
+       ``test_mode`` high, both clocks at 10 ns); the scan flops' data and
+       scan inputs are both timed whatever ``scan_en`` holds, so the
+       functional ports keep their arcs, and ``core_rst_n`` reaches the
+       flops directly past the bypassed reset synchronizer
    * - Netlist
      - ``harbory_sre.v``
      - the routed netlist with scan chains stitched
@@ -49,55 +59,51 @@ SHA-256, that produced it.
        both corners)
    * - Constraints
      - ``func.sdc``, ``shift.sdc``
-     - the block's constraints with the mean clock arrival of this layout
-       resolved to numbers per corner; set ``harbory_sre_corner`` to ``SS``
-       or ``FF`` before reading them, and they need nothing else
+     - the block's constraints with the grade's core period and the mean
+       clock arrival of this layout resolved to numbers per corner; set
+       ``harbory_sre_corner`` to ``SS`` or ``FF`` before reading them, and
+       they need nothing else
    * - Pin order
-     - ``pin_order.csv`` (kept in ``views/``)
+     - ``pin_order.csv`` (kept)
      - edge, order along the edge, pin, layer, and x and y of the pin's
        centre in um; north and south pins count west to east, west pins
        south to north
    * - Bank report
-     - ``bank_report.rst`` (kept in ``views/``)
+     - ``bank_report.rst`` (kept)
      - each bank's worst setup slack at SS and the route length to its
        farthest port
 
+Both grades share one abstract and one pin order, so either drops into the
+same chip floorplan. ``make check_same_abstract`` compares the two grades'
+LEF and pin order line by line, the first line aside.
+
 ``make check_models`` times each model as one cell in a small wrapper with
-the port budgets, drivers and loads of the specification, and compares the
-worst slack per interface group with flat timing of the same layout. On the
-closing layout they agree within 1.95 ps:
+the port budgets, drivers and loads of its mode, and compares the worst
+slack per interface group with flat timing of the same layout. On the
+released layout they agree within 2.02 ps in functional mode and 1.45 ps in
+shift mode, against a margin of 3 ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Corner, check
-     - Model (ps)
-     - Flat (ps)
-   * - Fill stream
-     - SS setup
-     - 228.36
-     - 228.70
-   * - Fill stream
-     - FF hold
-     - 17.81
-     - 18.04
-   * - Replay ports
-     - SS setup
-     - 122.03
-     - 121.86
-   * - Replay ports
-     - FF hold
-     - 25.50
-     - 25.60
-   * - AHB-Lite
-     - SS setup
-     - 1285.08
-     - 1287.03
-   * - AHB-Lite
-     - FF hold
-     - 17.19
-     - 18.26
+   * - Mode, group
+     - SS setup, model / flat (ps)
+     - FF hold, model / flat (ps)
+   * - ``func``, fill stream
+     - 179.86 / 180.59
+     - 26.08 / 26.20
+   * - ``func``, replay ports
+     - 129.33 / 129.23
+     - 25.91 / 26.11
+   * - ``func``, AHB-Lite
+     - 1337.82 / 1339.84
+     - 14.07 / 14.99
+   * - ``shift``, chains 0 to 6 (``core_clk``)
+     - 5719.32 / 5719.81
+     - 26.95 / 26.75
+   * - ``shift``, chain 7 (``hclk``)
+     - 5752.17 / 5753.62
+     - 12.91 / 13.96
 
 The models' setup and hold arcs carry the block's 5% derates. Their
 clock-to-output and clock-tree arcs do not, so the chip applies its own
@@ -153,6 +159,63 @@ Port timing
 
 Every functional input and output is registered inside the block next to
 its pin, so the budgets stand whatever the block's internal timing does.
+
+The 1.25 GHz grade
+==================
+
+The fast grade is the same block with ``core_clk`` at 800 ps. Its pins,
+abstract, modes, budgets in ns, drivers, loads, resets and scan are those
+above. What differs, from its sign-off timing of the ECO layout
+``3f5246e16ecd`` and its own checks:
+
+* Its views are under ``views/g1250/`` and its constraints give
+  ``core_clk`` 800 ps, with the crossings and ``scan_en`` bounded to 800 ps
+  and the fabric reset flag and request toggle to 400 ps.
+* Clock insertion, as the models' clock-tree arcs carry it without derates:
+  245.8 to 314.7 ps at SS and 148.8 to 206.5 ps at FF (``hclk``: 61.1 to
+  71.8 ps and 40.9 to 50.0 ps). With the sign-off's 5% derates the tree spans
+  274.5 to 335.6 ps at SS with 61.1 ps of skew, and 166.9 to 219.1 ps at FF
+  with 52.2 ps. The trace DMA and the lane muxes of the faster chip must be
+  built to this insertion.
+* Port paths keep less room inside the block, since the external budgets
+  stay in ns. Worst slack in ps:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Ports
+       - Inside the block at 800 ps
+       - SS setup
+       - FF hold
+     * - ``fill_valid``, ``fill_port``, ``fill_data``
+       - about 420 ps
+       - +148.3
+       - +30.1
+     * - ``fill_ready``
+       - about 420 ps
+       - +157.2
+       - +100.3
+     * - ``replay_valid``, ``replay_data``
+       - about 285 ps
+       - +99.8
+       - +45.2
+     * - ``replay_ready``
+       - about 330 ps
+       - +33.6
+       - +31.9
+     * - AHB-Lite and ``hresetn``
+       - unchanged
+       - +1244.2
+       - +15.2
+
+* The timing models agree with flat timing within 2.97 ps in functional
+  mode and 2.39 ps in shift mode (margin 3 ps). The largest differences are
+  on the ``hclk`` groups, where the models read up to 3 ps less slack than
+  flat timing.
+* Power in the sustained workload is 80.3 mW with the specification's SRAM
+  adders (76.0 mW at 1.125 GHz), and the static drop is 0.83% on ``VDD``
+  and 1.23% on ``VSS`` (``runs/ir_drop.rst``). Power and drop are
+  estimates, as for the released grade.
 
 Trace DMA
 =========

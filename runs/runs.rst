@@ -140,3 +140,53 @@ beside this file.
      - 0
      - 25,807
      - ``closing_signoff.rst``
+   * - released layout at 800 ps
+     - ``92791a8`` (layout ``5aaab2f43bf4``)
+     - slack at 800 ps only, FAIL (87 endpoints)
+     - -27.9
+     - -920
+     - +14.0
+     - 0
+     - 0
+     - 25,807
+     - ``speed_grade.rst``
+   * - 1.25 GHz step 1: synthesis and repair at 800 ps
+     - ``92791a8``
+     - ECO, slack, electrical and clocks
+     - +32.3
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 26,095
+     - ``speed_grade.rst``
+   * - 1.25 GHz step 1 with SLVT allowed
+     - ``92791a8`` with SLVT in the layout steps
+     - ECO (flow's own timing)
+     - +57.3
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 26,057
+     - ``speed_grade.rst``
+   * - first whole sign-off, 1.25 GHz
+     - ``e20dc2a`` (layout ``8b3a0c292ee0``)
+     - sign-off, FAIL (power, IR, record)
+     - +32.3
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 25,850
+     - ``speed_grade.rst``
+   * - 1.25 GHz with fitted extraction
+     - ``548dc96`` (layout ``3f5246e16ecd``)
+     - ECO; slack, electrical, power and IR only
+     - +32.3
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 26,095
+     - ``extraction.rst``, ``ir_drop.rst``

@@ -184,3 +184,27 @@ without SLVT, so we keep SLVT out of the grade and save its leakage. The
 later steps of the plan (sizing and buffering beyond the flow's repair,
 placement of the port slices, useful skew, an RTL retime) were not needed
 and were not tried.
+
+Sign-off of the grade
+---------------------
+
+The first whole sign-off run of ``harbory_sre_g1250``, on the step 1 layout,
+passed 26 checks in both modes at SS, TT and FF, bench, equivalence, DRC and
+LVS among them, and failed three::
+
+  FAIL  power        3 of 4 items passed
+          fail period/core_clk: the workload test=workload runs core_clk at 0.889 ns, and the mode func signs it off at 0.8 ns; pass the bench that period in power.workload
+  ERROR ir           0 of 1 items passed
+  ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for harbory_sre_g1250: run once with --record, and commit it
+
+The bench runs at the period of ``design.json``, 889 ps, which serves both
+grades because its figures count cycles. The grade's configuration now runs
+the power workload at 800 ps (``[power] workload``), and the record follows
+from the release runs. The flow then took the fitted extraction
+(``runs/extraction.rst``), which changed only the ECO stage's hold buffers.
+On that layout (``3f5246e16ecd``) sign-off's timing reads the same worst
+slacks, +32.3 ps setup at SS and +14.3 ps hold at FF, and power and IR pass
+at 80.3 mW with 0.83% and 1.23% of drop (``runs/ir_drop.rst``). The bank
+report of the grade gives +86.3 to +117.3 ps for the bank paths at SS, and
+its views' LEF and pin order equal the released grade's.
