@@ -66,6 +66,19 @@ Other checks
 * ``make equivalence``: the placed netlist proved equal to the RTL with scan held
   off. The final netlist of the second sign-off layout was proved the same way.
 
+Speed grades
+============
+
+Both grades run the same RTL and the same bench, so the bench, its coverage
+and the mutants judge one design. The 1.25 GHz grade has its own netlist,
+synthesized at 800 ps. Its sign-off run repeats the twelve bench runs on the
+RTL and in gate simulation on its own synthesized and final netlists, and
+proves its final netlist equal to its synthesized one and to the RTL.
+``make equivalence GRADE=g1250`` proves its placed netlist equal to the RTL,
+in CI too. The bench runs at the 889 ps period that ``design.json`` gives,
+in both grades. Its checks count cycles, so the period does not change what
+it judges, and the power workload of the fast grade runs at 800 ps.
+
 Mutants
 =======
 
