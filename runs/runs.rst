@@ -190,3 +190,23 @@ beside this file.
      - 0
      - 26,095
      - ``extraction.rst``, ``ir_drop.rst``
+   * - release sign-off, 1.125 GHz
+     - clean clone of ``35aa1d4``
+     - sign-off, PASS (recorded)
+     - +61.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 25,807
+     - ``release_signoff.rst``
+   * - release sign-off, 1.25 GHz
+     - clean clone of ``35aa1d4``
+     - sign-off, PASS (recorded)
+     - +32.3
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 25,850
+     - ``release_signoff.rst``
