@@ -5,13 +5,15 @@ Releases
 Release 1.1
 ===========
 
-Release 1.1 adds the 1.25 GHz grade, ``harbory_sre_g1250``, for the chip's
+Release 1.1 is commit ``e704466``. It adds the 1.25 GHz grade,
+``harbory_sre_g1250``, for the chip's
 faster version, and leaves the 1.125 GHz grade, ``harbory_sre``, as
 released in 1.0. Both grades were signed off by ``make signoff`` from a
 clean clone of commit ``35aa1d4`` (``runs/release_signoff.rst``), whose
 figures stand in ``runs/signoff.csv``. The release commit adds only those
 figures and the documents, and the sign-off command with its release bars
-is then run on it for each grade (``runs/release_signoff.rst``).
+passed on it for each grade with nothing open
+(``runs/release_signoff.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -136,3 +136,29 @@ than in flat timing, against the margin of 3 ps. The difference is on the
 safe side for every group, and it is the same in both modes, so it comes
 from the ``hclk`` tree arcs of the models and not from a mode's constraints.
 We left the margin as it is.
+
+Release bars
+------------
+
+The release commit ``e704466`` adds the figures above and the documents. In the
+same clone, pulled to that commit with the builds of the runs above, the
+sign-off command ran with ``--release`` for each grade, one after the other
+at 12 jobs::
+
+  harbory_sre
+  PASS  lock         3 of 3 items passed, 2 s
+  PASS  rebuilt      7 of 7 items passed, 7 s
+  PASS  slack        36 of 36 items passed, 555 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS harbory_sre: 30 passed; not applicable: frozen, antenna, levels, faults
+
+  harbory_sre_g1250
+  PASS  lock         2 of 2 items passed, 2 s
+  PASS  rebuilt      7 of 7 items passed, 8 s
+  PASS  slack        36 of 36 items passed, 623 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS harbory_sre_g1250: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Both ended with nothing open, the worst paths of the runs above, and every
+recorded figure within its 2% of ``runs/signoff.csv``.
+

@@ -210,3 +210,23 @@ beside this file.
      - 0
      - 25,850
      - ``release_signoff.rst``
+   * - release bars, 1.125 GHz
+     - ``e704466``, build of the release sign-off
+     - sign-off ``--release``, PASS
+     - +61.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 25,807
+     - ``release_signoff.rst``
+   * - release bars, 1.25 GHz
+     - ``e704466``, build of the release sign-off
+     - sign-off ``--release``, PASS
+     - +32.3
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 25,850
+     - ``release_signoff.rst``
