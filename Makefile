@@ -6,6 +6,7 @@ include tb/verif.mk
 include tools/verif.mk
 include models/model.mk
 include flow/views.mk
+include flow/eco1.mk
 include scripts/ci.mk
 
 # SIGN-OFF
@@ -16,6 +17,11 @@ include scripts/ci.mk
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and SIGNOFF_ARGS=--release
 # applies the release bars; the sign-off command takes one or the other.
 # GRADE=g1250 does all of it for the 1.25 GHz grade, in build/g1250.
+# The functional ECO then follows on that layout: the patched copy's synthesis,
+# the ECO stage, its own checks and views, and its own sign-off configuration.
+# SIGNOFF_LEVELS=released or eco1 runs one of the two alone.
+SIGNOFF_LEVELS ?= released eco1
+ECO_SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME)_eco1.toml
 OWN_CHECKS := clock_report vt_share utilization bank_report scan_shift xcheck
 VIEW_CHECKS := views check_lef check_sdc check_models
 SIGNOFF_ARGS ?=
@@ -26,8 +32,16 @@ GRADE_VERIF := $(if $(GRADE),VERIF_DIR=$(BUILD_DIR)/verif)
 signoff:
 	$(MAKE) finish eco
 	status=0; \
-	for check in $(OWN_CHECKS) $(VIEW_CHECKS); do \
-	  $(MAKE) $$check SCAN_NETLIST=$(FLOW_DIR)/$(SIGNED_LAYOUT).v $(GRADE_VERIF) || status=1; \
-	done; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	if echo "$(SIGNOFF_LEVELS)" | grep -qw released; then \
+	  for check in $(OWN_CHECKS) $(VIEW_CHECKS); do \
+	    $(MAKE) $$check SCAN_NETLIST=$(FLOW_DIR)/$(SIGNED_LAYOUT).v $(GRADE_VERIF) || status=1; \
+	  done; \
+	  signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	fi; \
+	if echo "$(SIGNOFF_LEVELS)" | grep -qw eco1; then \
+	  $(MAKE) eco1 && $(MAKE) eco1_checks || status=1; \
+	  $(MAKE) eco1_views || status=1; \
+	  $(MAKE) eco1_same_abstract || status=1; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	fi; \
 	exit $$status

@@ -143,8 +143,8 @@ after the crossing handshake, with wait states.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5352_0100
-     - block identifier and revision
+     - 0x5352_0102
+     - block identifier and revision (0x0102 is release 1.2)
    * - 0x004
      - ``SCRATCH``
      - RW
@@ -191,9 +191,9 @@ after the crossing handshake, with wait states.
      - [7:0] the oldest fill beat waits for space in port p's ring
    * - 0x114
      - ``FORMAT_ERROR``
-     - RO
+     - W1C
      - 0
-     - [7:0] port p has seen a record with delta 0 since its restart
+     - [7:0] port p has parsed a record with delta 0; a 1 clears the bit
    * - 0x180 + 4p
      - ``RING_START[p]``
      - RW
@@ -226,6 +226,45 @@ Core-side writes and their conditions
 * ``RING_START[p]`` is applied only if the group of port p is stopped and no
   restart of port p is in progress (8 core cycles). Otherwise it completes
   with ERROR. The restart is described in the specification.
+* ``FORMAT_ERROR`` is always applied and completes with OKAY, also while the
+  port's group runs, and replay is undisturbed. Bit p written as 1 clears port
+  p's flag in the core cycle in which the command is applied, and a 0 leaves
+  it alone. Bits 31:8 are ignored.
+
+Format error flag
+-----------------
+
+Port p's flag in ``FORMAT_ERROR`` is set at the core clock edge at which the
+port parses a record with a delta of 0. The record itself is replayed as a
+delta of 1. The flag is cleared by a write of 1 to bit p, by a restart of port
+p (a write to ``RING_START[p]``) and by a core reset. The events meet as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Delta-0 record parsed in the core cycle in which the clear is applied
+     - The flag stays set. The set wins, so no error is lost.
+   * - Delta-0 record whose first fill beat is transferred after the OKAY of
+       the clear
+     - Sets the flag again.
+   * - Delta-0 record replayed at ``replay_valid`` before the write of the
+       clear starts
+     - Cleared by the write; it does not set the flag again.
+   * - Delta-0 record in the ring or in the skew buffer while the clear is
+       written
+     - The flag may or may not be set afterwards. A record is parsed up to a
+       full skew buffer (64 entries) ahead of its replay, so the order of the
+       parse and the clear is free at the ports.
+   * - Restart of port p, or a core reset
+     - Clears the flag, as does a clear. A restart wins over a set in the same
+       cycle.
+
+Up to release 1.1, ``ID`` read 0x5352_0100 and ``FORMAT_ERROR`` was read-only:
+a write completed with ERROR and had no effect, and the flag was cleared only
+by a restart of the port or a core reset.
 
 Transfers
 ---------
