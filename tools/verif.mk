@@ -21,6 +21,11 @@ EQCHECK_DIR ?= /var/cache/harbory_sre/eqcheck$(if $(GRADE),_$(GRADE))
 equivalence: $(FLOW_DIR)/global_place.def
 	tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(EQCHECK_DIR)
 
+# The ECO layout's netlist against the patched RTL of its copy.
+.PHONY: eco1_equivalence
+eco1_equivalence:
+	tools/eqcheck/run.sh $(ECO_DIR)/eco1.v $(EQCHECK_DIR)_eco1 $(ECO_SRC)/rtl
+
 # The decompressor with a surviving mutant of the sign-off draw, against the RTL
 # (MUTANT_ITERATION=20 gives a real change, which the job has to find).
 EQCHECK_MUTANT_DIR ?= /var/cache/harbory_sre/eqcheck_mutant

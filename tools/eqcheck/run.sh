@@ -4,6 +4,7 @@ cd "$(dirname "$0")/../.."
 
 netlist=$(realpath "${1:-build/flow/global_place.v}")
 run_dir=${2:-/var/cache/harbory_sre/eqcheck}
+rtl_dir=${3:-rtl}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 if [ ! -f "$netlist" ]; then
@@ -30,14 +31,14 @@ fi
 # REFERENCE
 # The RTL ties scan_out low and the netlist drives it from the chains, so the port leaves both designs.
 gatesyn ref --top harbory_sre $(printf -- '--lib %s ' "${libraries[@]}") --remove-port scan_out --threads 4 \
-  --findings "$run_dir/in/ref.findings" -o "$run_dir/in/ref.v" rtl/*.sv > "$run_dir/ref.log" 2>&1 \
+  --findings "$run_dir/in/ref.findings" -o "$run_dir/in/ref.v" "$rtl_dir"/*.sv > "$run_dir/ref.log" 2>&1 \
   || { tail -20 "$run_dir/ref.log"; exit 1; }
 
 # Out-of-range reads give x in the reference, which golden_x: dont_care lets any value match.
 grep -E '^(x|z|undriven|latch|full_case|parallel_case|stop) ' "$run_dir/in/ref.findings" || true
 
 # HINTS
-FLOW_THREADS=4 gatesyn tools/eqcheck/stages.tcl "$run_dir/in/synth" > "$run_dir/stages.log" 2>&1 \
+FLOW_THREADS=4 gatesyn tools/eqcheck/stages.tcl "$run_dir/in/synth" "$rtl_dir"/*.sv > "$run_dir/stages.log" 2>&1 \
   || { tail -20 "$run_dir/stages.log"; exit 1; }
 
 # NETLIST
@@ -53,7 +54,7 @@ sed -z -E 's/\bscan_out,\s*//; s/,\s*scan_out\)/)/; s/\boutput (\[[0-9]+:[0-9]+\
 # PROOF
 # Only exit 0 is a proof. 1 is a difference, 2 no answer within the budget, 3 to 5 a refused input or a failed run.
 cd "$run_dir"
-echo "eqcheck: $netlist against the RTL in $run_dir"
+echo "eqcheck: $netlist against the RTL of $rtl_dir in $run_dir"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep -E 'Verdict|Found difference|diagnosis|PASS|EQUIVALENT' run.log | sort -u | cut -c1-300 || true
