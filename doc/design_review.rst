@@ -285,3 +285,65 @@ an 800 ps clock. The limits' ``period_ns`` of 0.889 is the longest period
 that the constraints may give, and sign-off times the constraints' own clock,
 so the fast grade is timed at 800 ps, and its configuration binds it with a
 goal of ``period_ns`` at most 0.800.
+
+Review of functional ECO 1
+==========================
+
+The plan for release 1.2 (``FORMAT_ERROR`` write-one-to-clear as an ECO on
+both grades' signed-off layouts) was reviewed by a reviewer who had no part
+in it and read the requirements, the plan, the released RTL, constraints and
+run records, and the sign-off command's rules for an ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 14
+     - Spare flops with their clock pin tied low are unclocked registers to
+       the timer and sinks without a clock to the clock report, and the
+       frozen clock tree counts the added flops. Both ECO sign-offs fail.
+     - high
+     - A spare flop is a plain flop on a leaf clock net of its cluster, with
+       D tied low, listed under ``except`` for the frozen clock tree.
+       Insertion and skew are measured with the spare flops.
+     - ``make eco1_checks`` (clock report with 42 spare flops on
+       ``core_clk`` and 2 on ``hclk``), and the ECO sign-offs' ``constrained``,
+       ``clocks`` and ``frozen`` checks
+   * - 15
+     - Cell and reroute bounds set from the patch alone (about 40 cells)
+       miss the spare set and its tie nets: ``cells_added`` reads about 660
+       and fails.
+     - medium
+     - ``cells_added`` is bounded by the planned patch and the spare set
+       counted before the run (40 + 616), ``nets_rerouted`` by the first ECO
+       run's measure.
+     - The ECO sign-offs' ``frozen`` figures and ``goals`` (``runs/eco1.rst``)
+   * - 16
+     - The clear's outcome for a delta-0 record in flight was not stated. A
+       record is parsed up to a full skew buffer ahead of its replay, so a
+       top-level test of a clear while the group runs fails at random, and
+       RTL in which the clear wins over the set passes it.
+     - medium
+     - The order is free for a record in the ring or skew buffer, and the
+       model allows either value. The top level checks what the ports bound.
+       Set-wins is tested in the decompressor's unit bench, which drives the
+       clear in the parse cycle.
+     - New directed runs of the patched bench, the unit bench's set-wins
+       test, and the ECO configuration's fault in which the clear wins
+   * - 17
+     - The fast grade's ECO configuration, written from the plan's target
+       list, would leave out the grade's ``period_ns`` goal and
+       ``CORE_PERIOD``, and be timed at 889 ps.
+     - low
+     - ``harbory_sre_g1250_eco1`` carries the goal of ``period_ns`` at most
+       0.800 and ``CORE_PERIOD`` 800 in ``func``.
+     - The fast grade's ECO sign-off, its ``goals`` check and the period in
+       its record
+
+The reviewer also corrected two figures of the plan: the clear's longest
+wire is about 300 um, and its logic and wire get about 560 ps at 800 ps.

@@ -722,6 +722,107 @@ flow's repair at 800 ps, with LVT where the paths need it, closed every class
 that failed (``runs/speed_grade.rst``), so no SLVT and no RTL change were
 needed.
 
+Functional ECO 1 (release 1.2)
+==============================
+
+Release 1.2 changes one register of the port: ``FORMAT_ERROR`` becomes
+write-one-to-clear, and ``ID`` reads 0x5352_0102. doc/interface.rst gives the
+register and the order of a clear against a parse. The change is made as an
+ECO on each grade's signed-off layout, which make still rebuilds bit for bit,
+so that a layout changes only where the function needs it.
+
+The clear is the command itself. The decode of a write to word 0x45 with
+``cmd_valid`` and bit p of ``cmd_wdata`` goes combinationally to port p's
+``format_error`` flop, whose priority is reset or restart, then a delta-0
+parse (set), then the clear. No register is added, so the clock tree and the
+scan chains stay as they are. The write completes with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz
+     - 1.25 GHz
+   * - Sign-off configuration
+     - ``harbory_sre_eco1``
+     - ``harbory_sre_g1250_eco1``
+   * - Start layout
+     - ``build/flow/eco.def``
+     - ``build/g1250/flow/eco.def``
+   * - Build folder
+     - ``build/eco1``
+     - ``build/g1250/eco1``
+   * - RTL and testbench change
+     - ``eco/format_error_w1c.patch``, applied to a copy in the build folder
+     - the same
+
+The ECO stage
+-------------
+
+* The patched copy is synthesized as the released RTL is. Its netlist is the
+  reference of the ECO's equivalence checks.
+* ``flow/eco1_patch.py`` simulates the layout's netlist and the new one from
+  the same register values and inputs, with extra groups of patterns in which
+  rare decodes (a write to one address) are true. Ten endpoints change: the
+  eight ``format_error`` flops, the response flop of the crossing
+  (``core_resp_ok``) and ``hrdata[1]``.
+* For each endpoint it first looks for one gate that joins a net of the old
+  cone with one or two nets of the new netlist, placed on a net that depends
+  on a few registers only, such as the flag's own output. The flags then get
+  ``flag and not clear`` on their feedback, and the parse path keeps its
+  routed cells. Where no join matches, the endpoint's cone is copied from the
+  new netlist down to the first nets that the layout already has. Every net
+  taken from the layout must match in its values and in the registers it
+  depends on, and the patched netlist is simulated again against the new one
+  before the patch is written.
+* ``flow/eco1.tcl`` applies the patch with every start cell locked and held
+  (dont_touch), gives each start net that feeds a distant patch cell a buffer
+  beside its driver, so that no start path gains a long wire, places the new
+  cells in free sites near their loads, and repairs slew, setup and hold on
+  the new nets only. It then places the spare set, routes incrementally and
+  extracts with the fitted extraction in both grades.
+* The gate that the patch leaves without a load is removed. Nothing else of
+  the start layout moves, is resized or is removed.
+
+Budget of the clear
+-------------------
+
+The clear starts at core-side flops (``cmd_valid``) and at the held fabric
+command fields, which the crossing bound limits to one core period without
+clock latency. It ends at the eight flags, the farthest in port 7's slice
+about 300 um from the register port. Its logic and wire get what every
+register-to-register stage gets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the cycle
+     - 889 ps
+     - 800 ps
+   * - Clock to output of the start flop, derated
+     - about 100 ps
+     - about 100 ps
+   * - Setup of the flag's flop and uncertainty
+     - about 25 + 20 ps
+     - about 25 + 20 ps
+   * - Decode, joining gate, buffers and wire
+     - about 650 ps
+     - about 560 ps
+
+Spare cells
+-----------
+
+The ECO also places a spare set, so that the next change can be
+metal-only: 528 spares and 88 tie cells (616 cells, 1.0% of the synthesized
+cells), eleven clusters of 48 spares, one in each port slice, the bank
+crossbar spine, the fill writer and the register port. A cluster has eight
+NAND2, eight NOR2, six AOI21, six OAI21, four XOR2, eight INV, four BUF and
+four DFF cells, all RVT, in groups of six that share one tie cell. Inputs are
+tied low, outputs are open, and every spare is dont_touch. A spare flop is a
+plain flop, never a scan flop, with D tied low and its clock on a leaf net of
+its cluster's ungated tree, so that the timer and the clock report see a
+clocked register. The spare flops are the only sinks that the tree gains.
+
 Protocol models
 ===============
 

@@ -29,13 +29,13 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.sha
 # SYNTHESIS OF THE PATCHED RTL
 eco1_synth: $(ECO_DIR)/synth/synth.v
 
-$(ECO_DIR)/synth.sha: $(ECO_SRC)/design.json tools/synth.tcl flow/config.tcl constraints/func.sdc $(GRADE_SCRIPTS) \
+$(ECO_DIR)/synth/synth.sha: $(ECO_SRC)/design.json tools/synth.tcl flow/config.tcl constraints/func.sdc $(GRADE_SCRIPTS) \
   flow_force
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_SRC)/rtl/*.sv $(filter-out flow_force $(ECO_SRC)/design.json,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.sha
+$(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth/synth.sha
 	@mkdir -p $(ECO_DIR)/synth
 	$(call synthesize,$(ECO_DIR)/synth) $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) > $(ECO_DIR)/synth/synth.log 2>&1 \
 	  || { tail -30 $(ECO_DIR)/synth/synth.log; exit 1; }
@@ -72,9 +72,15 @@ $(ECO_DIR)/eco1.gds: $(ECO_DIR)/eco1.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ harbory_sre > $(ECO_DIR)/eco1.gds.log 2>&1 || { cat $(ECO_DIR)/eco1.gds.log; exit 1; }
 	@grep '^gds:' $(ECO_DIR)/eco1.gds.log
 
-# BENCH OF THE PATCHED COPY
+# BENCHES OF THE PATCHED COPY
+# Every run of the patched top-level bench, the released runs and the new directed ones, and the unit benches, one of
+# which drives the clear in the parse cycle of a delta-0 record.
+.PHONY: eco1_unit
 eco1_bench: $(ECO_SRC)/design.json
-	BENCH_BUILD=$(CURDIR)/$(ECO_DIR)/bench $(ECO_SRC)/tb/run_bench.sh
+	BENCH_BUILD=$(CURDIR)/$(ECO_DIR)/bench bash $(ECO_SRC)/tb/run_bench.sh
+
+eco1_unit: $(ECO_SRC)/design.json
+	UNIT_BUILD=$(CURDIR)/$(ECO_DIR)/unit bash $(ECO_SRC)/tb/unit/run_unit.sh
 
 # OWN CHECKS ON THE ECO LAYOUT
 # The layout checks write into the ECO folder and judge its layout. Utilization counts from the grade's floorplan, and
@@ -113,3 +119,13 @@ eco1_views_commit:
 eco1_same_abstract:
 	$(MAKE) --no-print-directory check_same_abstract \
 	  SAME_ABSTRACT_DIRS="$(if $(GRADE),views/$(GRADE),views) $(if $(GRADE),views/$(GRADE)/eco1,views/eco1)"
+
+# PICTURE OF THE ECO LAYOUT
+# The patch cells and their wires in red, the spare cells in cyan.
+.PHONY: eco1_picture
+eco1_picture: $(ECO_DIR)/eco1.png
+
+$(ECO_DIR)/eco1.png: $(ECO_DIR)/eco1.def $(ECO_DIR)/patch.tsv flow/eco1_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/eco1_picture.py $< $(ECO_DIR)/patch.tsv $@ harbory_sre \
+	  > $(ECO_DIR)/eco1_picture.log 2>&1 || { tail -30 $(ECO_DIR)/eco1_picture.log; exit 1; }
+	@grep '^eco1_picture:' $(ECO_DIR)/eco1_picture.log

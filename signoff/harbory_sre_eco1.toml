@@ -1,0 +1,152 @@
+include = ["signoff/harbory_sre.limits.toml", "signoff/bumps.toml"]
+# The patched copy of the RTL and testbench, which make writes from eco/format_error_w1c.patch.
+design = "build/eco1/src/design.json"
+
+[vars]
+layout = "build/eco1"
+
+[files]
+synth = "$layout/synth/synth.v"
+def = "$layout/eco1.def"
+gds = "$layout/eco1.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["$layout/src/tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["$layout/src/tb/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan; functional mode holds scan_en and test_mode low"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.fab_req_toggle", "u_cdc.fab_in_reset", "u_cdc.core_ack_toggle", "u_cdc.core_ready"]
+reason = "request and acknowledge toggles and each domain's ready or in-reset flag, one bit each, into sre_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.fab_cmd_*", "u_cdc.core_resp_*"]
+reason = "command and response fields held stable from before their toggle flips until the partner's toggle answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the asynchronous core reset pin reaches only the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "in test_mode the reset synchronizer is bypassed so that the tester drives the core reset directly"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave serves NONSEQ and SEQ alike and IDLE and BUSY alike, so htrans[1] alone decides whether a transfer starts"
+
+# FUNCTIONAL ECO 1
+# The layout is the grade's signed-off one with the patch and the spare cells added. Only the cell that the patch
+# leaves without a load is removed, and only the spare flops join the clock tree.
+[frozen]
+start = "build/flow/eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_086385_", "spare_port0_5", "spare_port0_17", "spare_port0_29", "spare_port0_41", "spare_port1_5",
+  "spare_port1_17", "spare_port1_29", "spare_port1_41", "spare_port2_5", "spare_port2_17", "spare_port2_29",
+  "spare_port2_41", "spare_port3_5", "spare_port3_17", "spare_port3_29", "spare_port3_41", "spare_port4_5",
+  "spare_port4_17", "spare_port4_29", "spare_port4_41", "spare_port5_5", "spare_port5_17", "spare_port5_29",
+  "spare_port5_41", "spare_port6_5", "spare_port6_17", "spare_port6_29", "spare_port6_41", "spare_port7_5",
+  "spare_port7_17", "spare_port7_29", "spare_port7_41", "spare_crossbar_5", "spare_crossbar_17", "spare_crossbar_29",
+  "spare_crossbar_41", "spare_fill_5", "spare_fill_17", "spare_fill_29", "spare_fill_41", "spare_regport_5",
+  "spare_regport_17", "spare_regport_29", "spare_regport_41"]
+reason = "_086385_ is the gate that the patch leaves without a load, and is removed. The 44 spare flops are plain flops clocked from their clusters' leaf clock nets, because a flop with a tied clock is an unclocked register to the timer and a sink without a clock to the clock report, so they join the tree as sinks."
+
+# The patch as planned, about 40 cells with the buffers that isolate the start nets and those of its repair, and the
+# spare set of flow/eco1_spares.tcl, 528 spares and 88 tie cells.
+[[goal]]
+figure = "cells_added"
+max = 656
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The first ECO run's measure: the patch's nets, the start nets that feed it, the spares' tie nets and the leaf clock
+# nets of the spare flops, and the neighbours that the router moved (runs/eco1.rst).
+[[goal]]
+figure = "nets_rerouted"
+max = 242
+
+# The sign-off bench takes twelve runs, which the released bench fills. The two directed runs of the clear count for
+# coverage and mutants here, and make eco1_bench runs them with the twelve.
+[[extra_bench]]
+top = "harbory_sre_tb"
+files = ["$layout/src/tb/sre_ref_model.sv", "$layout/src/tb/sre_stimulus.sv", "$layout/src/tb/harbory_sre_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=format_clear +seed=31", "+test=format_clear_running +seed=37"]
+
+# Set wins over a clear in the same cycle, which only the decompressor's unit bench can see.
+[[fault]]
+name = "clear_wins"
+build = "patch -p1 -d build/eco1/src < tests/cases/clear_wins.patch"
+command = "UNIT_BUILD=fault_unit bash build/eco1/src/tb/unit/run_unit.sh sre_decompressor_tb"
+says = "UNIT FAIL sre_decompressor_tb"
+
+[[rebuilt]]
+committed = "views/eco1/harbory_sre.lef"
+built = "build/eco1/views/harbory_sre.lef"
+
+[[rebuilt]]
+committed = "views/eco1/harbory_sre_ss.lib"
+built = "build/eco1/views/harbory_sre_ss.lib"
+
+[[rebuilt]]
+committed = "views/eco1/harbory_sre_ff.lib"
+built = "build/eco1/views/harbory_sre_ff.lib"
+
+[[rebuilt]]
+committed = "views/eco1/harbory_sre_shift_ss.lib"
+built = "build/eco1/views/harbory_sre_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/eco1/harbory_sre_shift_ff.lib"
+built = "build/eco1/views/harbory_sre_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/eco1/pin_order.csv"
+built = "build/eco1/views/pin_order.csv"
+
+[[rebuilt]]
+committed = "views/eco1/bank_report.rst"
+built = "build/eco1/views/bank_report.rst"
