@@ -47,7 +47,7 @@ sed -z -E 's/\bscan_out,\s*//; s/,\s*scan_out\)/)/; s/\boutput (\[[0-9]+:[0-9]+\
 
 # JOB
 {
-  cat tools/eqcheck/harbory_sre.yaml
+  sed "s/^budget_wall_s: .*/budget_wall_s: ${EQCHECK_BUDGET:-900}/" tools/eqcheck/harbory_sre.yaml
   printf "liberty_files: [%s]\n" "$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')"
 } > "$run_dir/job.yaml"
 
