@@ -12,7 +12,11 @@ The equivalence proof of the patched layout decides whether the patch is
 right; the signatures only choose where the copy stops.
 """
 
+import copy as copy_module
 import gzip
+import os
+import subprocess
+import tempfile
 import math
 import random
 import re
@@ -418,6 +422,100 @@ def read_locations(path):
     return locations
 
 
+# FORMAL CHECK OF THE PATCHED CONES
+FORMAL_ROUNDS = 8
+FORMAL_REFUSALS = 4
+LIBERTY_PATHS = []
+
+
+def verilog_name(text):
+    return "n_" + re.sub(r"[^A-Za-z0-9_]", "_", text)
+
+
+def cone_module(netlist, net, module, sources):
+    """A module of the gates of a net's cone, with every source of the cone as an input named by its register pin."""
+    cells = netlist.cells
+    lines = []
+    wires = set()
+    for gate in netlist.cone(net):
+        master, pins = netlist.instances[gate]
+        connections = []
+        for pin, other in sorted(pins.items()):
+            if other is None:
+                continue
+            driver = netlist.driver.get(other)
+            if direction_of(cells, master, pin) != "output" and (driver is None or netlist.kind(driver[0]) != "gate"):
+                key = other if driver is None else f"{driver[0]}/{driver[1]}"
+                sources.add(key)
+                connections.append(f".{pin}({verilog_name('source ' + key)})")
+            else:
+                wires.add(verilog_name(other))
+                connections.append(f".{pin}({verilog_name(other)})")
+        lines.append(f"  {master} {verilog_name('gate ' + gate)} ({', '.join(connections)});")
+    driver = netlist.driver.get(net)
+    if driver is None or netlist.kind(driver[0]) != "gate":
+        key = net if driver is None else f"{driver[0]}/{driver[1]}"
+        sources.add(key)
+        result = verilog_name("source " + key)
+    else:
+        result = verilog_name(net)
+    return lines, wires, result
+
+
+def formal_check(patched, new, endpoints, folder):
+    """Indices of the endpoints whose patched cone differs from the new netlist's for some register values."""
+    os.makedirs(folder, exist_ok=True)
+    libraries = []
+    for path in LIBERTY_PATHS:
+        if path.endswith(".gz"):
+            plain = os.path.join(folder, os.path.basename(path)[:-3])
+            if not os.path.exists(plain):
+                with gzip.open(path, "rt") as source, open(plain, "w") as target:
+                    target.write(source.read())
+            path = plain
+        libraries.append(path)
+    modules = []
+    for index, (name, pin, net) in enumerate(endpoints):
+        patched_net = patched.instances[name][1][pin] if name else pin
+        parts = []
+        sources = set()
+        for netlist, top_net in ((patched, patched_net), (new, net)):
+            parts.append(cone_module(netlist, top_net, None, sources))
+        ordered = sorted(sources)
+        for tag, (lines, wires, result) in zip(("patched", "new"), parts):
+            ports = [verilog_name("source " + key) for key in ordered] + ["y"]
+            text = [f"module {tag}_{index} ({', '.join(ports)});"]
+            text += [f"  input {port};" for port in ports[:-1]] + ["  output y;"]
+            text += [f"  wire {wire};" for wire in sorted(wires)]
+            text += lines + [f"  assign y = {result};", "endmodule", ""]
+            modules.append("\n".join(text))
+    with open(os.path.join(folder, "cones.v"), "w") as handle:
+        handle.write("\n".join(modules))
+    script = [f"read_liberty -ignore_miss_func -ignore_miss_dir {path}" for path in libraries]
+    script += [f"read_verilog {os.path.join(folder, 'cones.v')}", "hierarchy -check", "flatten"]
+    for index in range(len(endpoints)):
+        log = os.path.join(folder, f"proof_{index}.log")
+        if os.path.exists(log):
+            os.remove(log)
+        script += [f"miter -equiv -flatten -make_assert patched_{index} new_{index} miter_{index}",
+                   f"tee -q -o {log} sat -prove-asserts -show-inputs miter_{index}"]
+    with open(os.path.join(folder, "proof.ys"), "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    run = subprocess.run(["yosys", "-q", "-s", os.path.join(folder, "proof.ys")], capture_output=True, text=True)
+    if run.returncode != 0:
+        raise SystemExit(f"eco1_patch: the proof of the patched cones did not run: {run.stderr[-500:]}")
+    failing = []
+    for index in range(len(endpoints)):
+        log = os.path.join(folder, f"proof_{index}.log")
+        text = open(log).read() if os.path.exists(log) else ""
+        if "SUCCESS!" in text:
+            continue
+        if "FAIL!" not in text:
+            raise SystemExit(f"eco1_patch: no verdict in {log}")
+        failing.append(index)
+    return failing
+
+
 # PATCH
 
 CONDITIONED_GROUPS = 16
@@ -488,6 +586,7 @@ def main():
     global MASK
     routed_path, def_path, new_path, patch_path = sys.argv[1:5]
     cells = read_liberty(sys.argv[5:])
+    LIBERTY_PATHS.extend(path for path in sys.argv[5:] if "fakeram" not in path and "fakeregfile" not in path)
     routed = Netlist(routed_path, cells)
     new = Netlist(new_path, cells)
     locations = read_locations(def_path)
@@ -547,292 +646,328 @@ def main():
             continue
         by_signature[value].append(net)
 
-    created_nets = {}
-    created_gates = []
-    connections = []
+    def build(refused, forced):
+        created_nets = {}
+        created_gates = []
+        connections = []
 
-    def place_of(net):
-        driver = routed.driver.get(net)
-        return locations.get(driver[0]) if driver else None
+        def place_of(net):
+            driver = routed.driver.get(net)
+            return locations.get(driver[0]) if driver else None
 
-    def match(net, near, avoid):
-        value = new_values.get(net)
-        if value is None or value in (0, MASK):
-            return None
-        wanted = new.support_of.get(net, 0)
-        good = sorted(candidate for candidate in by_signature.get(value, [])
-                      if routed.support_of.get(candidate, 0) == wanted and
-                      routed.driver.get(candidate, ("",))[0] not in avoid)
-        if not good:
-            return None
-        if near is None:
-            return good[0]
+        def match(net, near, avoid):
+            value = new_values.get(net)
+            if value is None or value in (0, MASK):
+                return None
+            wanted = new.support_of.get(net, 0)
+            good = sorted(candidate for candidate in by_signature.get(value, [])
+                          if routed.support_of.get(candidate, 0) == wanted and
+                          routed.driver.get(candidate, ("",))[0] not in avoid)
+            if not good:
+                return None
+            if near is None:
+                return good[0]
 
-        def distance(candidate):
-            place = place_of(candidate)
-            if place is None:
-                return math.inf
-            return abs(place[0] - near[0]) + abs(place[1] - near[1])
+            def distance(candidate):
+                place = place_of(candidate)
+                if place is None:
+                    return math.inf
+                return abs(place[0] - near[0]) + abs(place[1] - near[1])
 
-        return min(good, key=distance)
+            return min(good, key=distance)
 
-    def add_gate(master, inputs, output=None):
-        index = len(created_gates)
-        instance = f"eco1_cell_{index}"
-        net = f"eco1_net_{index}"
-        created_gates.append((instance, master))
-        for pin, source in inputs:
-            connections.append((instance, pin, source))
-        connections.append((instance, output or "Y", net))
-        return net
+        def add_gate(master, inputs, output=None):
+            index = len(created_gates)
+            instance = f"eco1_cell_{index}"
+            net = f"eco1_net_{index}"
+            created_gates.append((instance, master))
+            for pin, source in inputs:
+                connections.append((instance, pin, source))
+            connections.append((instance, output or "Y", net))
+            return net
 
-    # CONE COPY
-    # A net of the new netlist is taken from the layout where the layout has its function, else its gate is copied.
-    def copy(net, near, avoid=frozenset()):
-        if net in created_nets:
-            known = created_nets[net]
-            if routed.driver.get(known, ("",))[0] not in avoid:
-                return known
-        found = match(net, near, avoid)
-        if found is not None:
-            created_nets[net] = found
-            return found
-        driver = new.driver.get(net)
-        if driver is None or new.kind(driver[0]) != "gate":
-            raise SystemExit(f"eco1_patch: no net of the routed netlist carries {net}")
-        gate = driver[0]
-        master, pins = new.instances[gate]
-        inputs = []
-        output = None
-        for pin, other in sorted(pins.items()):
-            if other is None:
-                continue
-            if direction_of(cells, master, pin) == "output":
-                if other == net:
-                    output = pin
-                continue
-            inputs.append((pin, copy(other, near, avoid)))
-        created_nets[net] = add_gate(master, inputs, output)
-        return created_nets[net]
-
-    # JOINING GATE
-    # Where the new function is an old net of the cone joined with one net of the new netlist, only that net's cone
-    # and one gate are added: on a register or input that the old cone reads, or else at the endpoint itself.
-    functions = {}
-    operations = [("replace", False), ("or", False), ("and", False), ("or", True), ("and", True)]
-
-    def joined(operation, inverted, left, right):
-        right = right ^ MASK if inverted else right
-        if operation == "replace":
-            return right
-        return left | right if operation == "or" else left & right
-
-    def control_support(control):
-        mask = 0
-        for net in control[:2]:
-            mask |= new.support_of.get(net, 0)
-        return mask
-
-    def find_join(routed_net, new_net):
-        target = new_values[new_net]
-        old = routed_values.get(routed_net, 0)
-        difference = target ^ old
-        cone = routed.cone(routed_net)
-        cone_set = set(cone)
-        control_nets = []
-        for gate in new.cone(new_net):
-            master, pins = new.instances[gate]
-            for pin, other in pins.items():
-                if other is not None:
-                    control_nets.append(other)
-        # Controls that read a source which the old cone does not, or that compute what the layout lacks, first.
-        old_support = routed.support_of.get(routed_net, 0)
-
-        def novel(candidate):
-            if new.support_of.get(candidate, 0) & ~old_support:
-                return True
-            value = new_values.get(candidate, 0)
-            return not any(routed.support_of.get(other, 0) == new.support_of.get(candidate, 0)
-                           for other in by_signature.get(value, []))
-
-        control_nets = [n for n in set(control_nets) if new_values.get(n, 0) != target and novel(n)]
-        def fresh(candidate):
-            return bool(new.support_of.get(candidate, 0) & ~old_support)
-
-        control_nets = sorted(control_nets, key=lambda n: (not fresh(n), popcount(new.support_of.get(n, 0)), n))
-        control_nets = control_nets[:TRIED_CONTROLS]
-        # Joins are tried on the nets of the old cone that depend on a few sources only, such as a register's own
-        # output and its inverse.
-        inputs = set()
-        for gate in cone:
-            master, pins = routed.instances[gate]
-            for pin, other in pins.items():
-                if other is not None and popcount(routed.support_of.get(other, 0)) <= JOIN_SUPPORT:
-                    inputs.add(other)
-        inputs.discard(routed_net)
-        # A join on a cone input may only change gates whose every load lies in this cone.
-        confined = {}
-        for source in inputs:
-            affected = set()
-            frontier = [source]
-            leaks = False
-            while frontier and not leaks:
-                current = frontier.pop()
-                for gate, gate_pin in routed.loads.get(current, []):
-                    if gate not in cone_set or gate in affected:
-                        continue
-                    affected.add(gate)
-                    master, pins = routed.instances[gate]
-                    for pin, other in pins.items():
-                        if other is None or direction_of(cells, master, pin) != "output":
-                            continue
-                        for load, load_pin in routed.loads.get(other, []):
-                            if load not in cone_set and other != routed_net:
-                                leaks = True
-                        if other in set(routed.outputs) and other != routed_net:
-                            leaks = True
-                        frontier.append(other)
-            if not leaks:
-                confined[source] = affected
-        target_support = new.support_of.get(new_net, 0)
-
-        def input_join(candidates):
-            for control, value in candidates:
-                if old_support | control_support(control) != target_support:
-                    continue
-                for operation, inverted in operations:
-                    for source in sorted(confined):
-                        start = routed_values.get(source, 0)
-                        changed = joined(operation, inverted, start, value) ^ start
-                        if difference & ~changed & MASK:
-                            continue
-                        overlay = {source: start ^ changed}
-                        values = ChainMap(overlay, routed_values)
-                        for gate in cone:
-                            if gate in confined[source]:
-                                overlay.update(routed.evaluate_gate(gate, values, functions))
-                        if values.get(routed_net, 0) == target:
-                            return ("input", source, control, operation, inverted, confined[source])
-            return None
-
-        # Single controls first, then two of them joined by one gate.
-        singles = [((control,), new_values[control]) for control in control_nets]
-        small = [n for n in control_nets if fresh(n) and popcount(new.support_of.get(n, 0)) <= PAIR_SUPPORT]
-        small = small[:PAIR_CONTROLS]
-        pairs = []
-        for first_index, first in enumerate(small):
-            for second in small[first_index + 1:]:
-                for function, evaluate in PAIR_FUNCTIONS.items():
-                    pairs.append(((first, second, function), evaluate(new_values[first], new_values[second])))
-        for candidates in (singles, pairs):
-            found = input_join(candidates)
-            if found:
+        # CONE COPY
+        # A net of the new netlist is taken from the layout where the layout has its function, else its gate is copied.
+        def copy(net, near, avoid=frozenset()):
+            if net in created_nets:
+                known = created_nets[net]
+                if routed.driver.get(known, ("",))[0] not in avoid:
+                    return known
+            found = match(net, near, avoid)
+            if found is not None:
+                created_nets[net] = found
                 return found
-        for candidates in (singles, pairs):
-            for control, value in candidates:
-                if old_support | control_support(control) != target_support:
+            driver = new.driver.get(net)
+            if driver is None or new.kind(driver[0]) != "gate":
+                raise SystemExit(f"eco1_patch: no net of the routed netlist carries {net}")
+            gate = driver[0]
+            master, pins = new.instances[gate]
+            inputs = []
+            output = None
+            for pin, other in sorted(pins.items()):
+                if other is None:
                     continue
-                for operation, inverted in operations:
-                    if operation != "replace" and joined(operation, inverted, old, value) == target:
-                        return ("endpoint", routed_net, control, operation, inverted, set())
-        return None
+                if direction_of(cells, master, pin) == "output":
+                    if other == net:
+                        output = pin
+                    continue
+                inputs.append((pin, copy(other, near, avoid)))
+            created_nets[net] = add_gate(master, inputs, output)
+            return created_nets[net]
 
-    # Joins are chosen first. No control may then be taken from a gate that some join changes, and two joins may not
-    # change one gate, so that every endpoint keeps the function that its own check found.
-    rewired = []
-    joins = []
-    planned = []
-    changed_gates = set()
-    for name, pin, net in endpoints:
-        if name is None:
-            # An output port keeps the cell that drives it, whose input takes the new function.
-            driver = routed.driver[pin]
-            owner, (owner_master, owner_pins) = driver[0], routed.instances[driver[0]]
-            owner_inputs = [p for p, n in owner_pins.items()
-                            if n is not None and direction_of(cells, owner_master, p) != "output"]
-            if len(owner_inputs) != 1:
-                raise SystemExit(f"eco1_patch: output {pin} is driven by {owner_master}, not a buffer")
-            endpoint = (owner, owner_inputs[0], owner_pins[owner_inputs[0]])
-        else:
-            endpoint = (name, pin, routed.instances[name][1][pin])
-        join = find_join(endpoint[2], net)
-        if join is not None and join[5] & changed_gates:
-            join = None
-        if join is not None:
-            changed_gates |= join[5]
-        planned.append((endpoint, net, join))
-    avoid = frozenset(changed_gates)
+        # JOINING GATE
+        # Where the new function is an old net of the cone joined with one net of the new netlist, only that net's cone
+        # and one gate are added: on a register or input that the old cone reads, or else at the endpoint itself.
+        functions = {}
+        operations = [("replace", False), ("or", False), ("and", False), ("or", True), ("and", True)]
 
-    for endpoint, net, join in planned:
-        near = locations.get(endpoint[0])
-        if join is None:
-            rewired.append((*endpoint, copy(net, near, avoid)))
-            print(f"endpoint {endpoint[0]}/{endpoint[1]}: cone copied")
-            continue
-        kind, point, control, operation, inverted, affected = join
-        if len(control) == 1:
-            control_net = copy(control[0], near, avoid)
-        else:
-            first, second, function = control
-            control_net = add_gate(function, [("A", copy(first, near, avoid)), ("B", copy(second, near, avoid))])
-        if inverted:
-            control_net = add_gate(INVERTER_CELL, [("A", control_net)])
-        if operation == "replace":
-            joined_net = control_net
-        else:
-            joined_net = add_gate(JOIN_CELLS[operation], [("A", point), ("B", control_net)])
-        if kind == "endpoint":
-            rewired.append((*endpoint, joined_net))
-        else:
-            for gate, gate_pin in routed.loads.get(point, []):
-                if gate in affected:
-                    rewired.append((gate, gate_pin, point, joined_net))
-        joins.append(kind)
-        print(f"endpoint {endpoint[0]}/{endpoint[1]}: {operation}{' not' if inverted else ''} {' '.join(control)} "
-              f"joined at {kind} {point}")
+        def joined(operation, inverted, left, right):
+            right = right ^ MASK if inverted else right
+            if operation == "replace":
+                return right
+            return left | right if operation == "or" else left & right
 
-    # PATCHED NETLIST
-    for instance, master in created_gates:
-        routed.instances[instance] = (master, {})
-    for instance, pin, net in connections:
-        routed.instances[instance][1][pin] = net
-    for instance, pin, old_net, new_net in rewired:
-        routed.instances[instance][1][pin] = new_net
+        def control_support(control):
+            mask = 0
+            for net in control[:2]:
+                mask |= new.support_of.get(net, 0)
+            return mask
 
-    # GATES LEFT WITHOUT A LOAD
-    routed.rebuild_maps()
-    outputs = set(routed.outputs)
-    removed = []
-    queue = [old_net for _, _, old_net, _ in rewired]
-    while queue:
-        net = queue.pop()
-        if routed.loads.get(net) or net in outputs:
-            continue
-        driver = routed.driver.get(net)
-        if driver is None or routed.kind(driver[0]) != "gate" or driver[0].startswith("eco1_"):
-            continue
-        gate = driver[0]
-        master, pins = routed.instances[gate]
-        driven = [n for p, n in pins.items() if n is not None and direction_of(cells, master, p) == "output"]
-        if any(routed.loads.get(n) or n in outputs for n in driven):
-            continue
-        removed.append((gate, master))
-        del routed.instances[gate]
-        routed.rebuild_maps()
-        for p, n in pins.items():
-            if n is not None and direction_of(cells, master, p) != "output":
-                queue.append(n)
+        def find_join(routed_net, new_net, refused):
+            target = new_values[new_net]
+            old = routed_values.get(routed_net, 0)
+            difference = target ^ old
+            cone = routed.cone(routed_net)
+            cone_set = set(cone)
+            control_nets = []
+            for gate in new.cone(new_net):
+                master, pins = new.instances[gate]
+                for pin, other in pins.items():
+                    if other is not None:
+                        control_nets.append(other)
+            # Controls that read a source which the old cone does not, or that compute what the layout lacks, first.
+            old_support = routed.support_of.get(routed_net, 0)
 
-    # CHECK
-    # The patched netlist is simulated again and must equal the new one at every endpoint.
-    patched_values = routed.simulate(conditioned_values)
-    left = changed_endpoints(routed, new, patched_values, new_values)
-    for name, pin, net in left:
-        routed_net = routed.instances[name][1][pin] if name else pin
-        print(f"differs {name}/{pin}: {popcount(patched_values.get(routed_net, 0) ^ new_values.get(net, 0))} patterns, "
-              f"support {'same' if routed.support_of.get(routed_net, 0) == new.support_of.get(net, 0) else 'differs'}")
-    if left:
-        raise SystemExit(f"eco1_patch: {len(left)} endpoints still differ after the patch, such as {left[:3]}")
+            def novel(candidate):
+                if new.support_of.get(candidate, 0) & ~old_support:
+                    return True
+                value = new_values.get(candidate, 0)
+                return not any(routed.support_of.get(other, 0) == new.support_of.get(candidate, 0)
+                               for other in by_signature.get(value, []))
+
+            control_nets = [n for n in set(control_nets) if new_values.get(n, 0) != target and novel(n)]
+            def fresh(candidate):
+                return bool(new.support_of.get(candidate, 0) & ~old_support)
+
+            control_nets = sorted(control_nets, key=lambda n: (not fresh(n), popcount(new.support_of.get(n, 0)), n))
+            control_nets = control_nets[:TRIED_CONTROLS]
+            # Joins are tried on the nets of the old cone that depend on a few sources only, such as a register's own
+            # output and its inverse.
+            inputs = set()
+            for gate in cone:
+                master, pins = routed.instances[gate]
+                for pin, other in pins.items():
+                    if other is not None and popcount(routed.support_of.get(other, 0)) <= JOIN_SUPPORT:
+                        inputs.add(other)
+            inputs.discard(routed_net)
+            # A join on a cone input may only change gates whose every load lies in this cone.
+            confined = {}
+            for source in inputs:
+                affected = set()
+                frontier = [source]
+                leaks = False
+                while frontier and not leaks:
+                    current = frontier.pop()
+                    for gate, gate_pin in routed.loads.get(current, []):
+                        if gate not in cone_set or gate in affected:
+                            continue
+                        affected.add(gate)
+                        master, pins = routed.instances[gate]
+                        for pin, other in pins.items():
+                            if other is None or direction_of(cells, master, pin) != "output":
+                                continue
+                            for load, load_pin in routed.loads.get(other, []):
+                                if load not in cone_set and other != routed_net:
+                                    leaks = True
+                            if other in set(routed.outputs) and other != routed_net:
+                                leaks = True
+                            frontier.append(other)
+                if not leaks:
+                    confined[source] = affected
+            target_support = new.support_of.get(new_net, 0)
+
+            def input_join(candidates):
+                for control, value in candidates:
+                    if old_support | control_support(control) != target_support:
+                        continue
+                    for operation, inverted in operations:
+                        for source in sorted(confined):
+                            start = routed_values.get(source, 0)
+                            changed = joined(operation, inverted, start, value) ^ start
+                            if difference & ~changed & MASK:
+                                continue
+                            overlay = {source: start ^ changed}
+                            values = ChainMap(overlay, routed_values)
+                            for gate in cone:
+                                if gate in confined[source]:
+                                    overlay.update(routed.evaluate_gate(gate, values, functions))
+                            if values.get(routed_net, 0) == target:
+                                if ("input", source, control, operation, inverted) in refused:
+                                    continue
+                                return ("input", source, control, operation, inverted, confined[source])
+                return None
+
+            # Single controls first, then two of them joined by one gate.
+            singles = [((control,), new_values[control]) for control in control_nets]
+            small = [n for n in control_nets if fresh(n) and popcount(new.support_of.get(n, 0)) <= PAIR_SUPPORT]
+            small = small[:PAIR_CONTROLS]
+            pairs = []
+            for first_index, first in enumerate(small):
+                for second in small[first_index + 1:]:
+                    for function, evaluate in PAIR_FUNCTIONS.items():
+                        pairs.append(((first, second, function), evaluate(new_values[first], new_values[second])))
+            for candidates in (singles, pairs):
+                found = input_join(candidates)
+                if found:
+                    return found
+            for candidates in (singles, pairs):
+                for control, value in candidates:
+                    if old_support | control_support(control) != target_support:
+                        continue
+                    for operation, inverted in operations:
+                        if operation != "replace" and joined(operation, inverted, old, value) == target:
+                            if ("endpoint", routed_net, control, operation, inverted) in refused:
+                                continue
+                            return ("endpoint", routed_net, control, operation, inverted, set())
+            return None
+
+        # Joins are chosen first. No control may then be taken from a gate that some join changes, and two joins may not
+        # change one gate, so that every endpoint keeps the function that its own check found.
+        rewired = []
+        joins = []
+        chosen = []
+        planned = []
+        changed_gates = set()
+        for index, (name, pin, net) in enumerate(endpoints):
+            if name is None:
+                # An output port keeps the cell that drives it, whose input takes the new function.
+                driver = routed.driver[pin]
+                owner, (owner_master, owner_pins) = driver[0], routed.instances[driver[0]]
+                owner_inputs = [p for p, n in owner_pins.items()
+                                if n is not None and direction_of(cells, owner_master, p) != "output"]
+                if len(owner_inputs) != 1:
+                    raise SystemExit(f"eco1_patch: output {pin} is driven by {owner_master}, not a buffer")
+                endpoint = (owner, owner_inputs[0], owner_pins[owner_inputs[0]])
+            else:
+                endpoint = (name, pin, routed.instances[name][1][pin])
+            join = None if index in forced else find_join(endpoint[2], net, refused.get(index, set()))
+            if join is not None and join[5] & changed_gates:
+                join = None
+            if join is not None:
+                changed_gates |= join[5]
+            planned.append((endpoint, net, join))
+        avoid = frozenset(changed_gates)
+
+        for endpoint, net, join in planned:
+            near = locations.get(endpoint[0])
+            if join is None:
+                rewired.append((*endpoint, copy(net, near, avoid)))
+                chosen.append(None)
+                print(f"endpoint {endpoint[0]}/{endpoint[1]}: cone copied")
+                continue
+            chosen.append(join[:5])
+            kind, point, control, operation, inverted, affected = join
+            if len(control) == 1:
+                control_net = copy(control[0], near, avoid)
+            else:
+                first, second, function = control
+                control_net = add_gate(function, [("A", copy(first, near, avoid)), ("B", copy(second, near, avoid))])
+            if inverted:
+                control_net = add_gate(INVERTER_CELL, [("A", control_net)])
+            if operation == "replace":
+                joined_net = control_net
+            else:
+                joined_net = add_gate(JOIN_CELLS[operation], [("A", point), ("B", control_net)])
+            if kind == "endpoint":
+                rewired.append((*endpoint, joined_net))
+            else:
+                for gate, gate_pin in routed.loads.get(point, []):
+                    if gate in affected:
+                        rewired.append((gate, gate_pin, point, joined_net))
+            joins.append(kind)
+            print(f"endpoint {endpoint[0]}/{endpoint[1]}: {operation}{' not' if inverted else ''} {' '.join(control)} "
+                  f"joined at {kind} {point}")
+
+        # PATCHED NETLIST
+        patched = copy_module.copy(routed)
+        patched.instances = {name: (master, dict(pins)) for name, (master, pins) in routed.instances.items()}
+        for instance, master in created_gates:
+            patched.instances[instance] = (master, {})
+        for instance, pin, net in connections:
+            patched.instances[instance][1][pin] = net
+        for instance, pin, old_net, new_net in rewired:
+            patched.instances[instance][1][pin] = new_net
+
+        # GATES LEFT WITHOUT A LOAD
+        patched.rebuild_maps()
+        outputs = set(patched.outputs)
+        removed = []
+        queue = [old_net for _, _, old_net, _ in rewired]
+        while queue:
+            net = queue.pop()
+            if patched.loads.get(net) or net in outputs:
+                continue
+            driver = patched.driver.get(net)
+            if driver is None or patched.kind(driver[0]) != "gate" or driver[0].startswith("eco1_"):
+                continue
+            gate = driver[0]
+            master, pins = patched.instances[gate]
+            driven = [n for p, n in pins.items() if n is not None and direction_of(cells, master, p) == "output"]
+            if any(patched.loads.get(n) or n in outputs for n in driven):
+                continue
+            removed.append((gate, master))
+            del patched.instances[gate]
+            patched.rebuild_maps()
+            for p, n in pins.items():
+                if n is not None and direction_of(cells, master, p) != "output":
+                    queue.append(n)
+
+        # CHECK
+        # The patched netlist is simulated again and must equal the new one at every endpoint.
+        patched_values = patched.simulate(conditioned_values)
+        left = changed_endpoints(patched, new, patched_values, new_values)
+        for name, pin, net in left:
+            patched_net = patched.instances[name][1][pin] if name else pin
+            print(f"differs {name}/{pin}: {popcount(patched_values.get(patched_net, 0) ^ new_values.get(net, 0))} patterns, "
+                  f"support {'same' if patched.support_of.get(patched_net, 0) == new.support_of.get(net, 0) else 'differs'}")
+        if left:
+            raise SystemExit(f"eco1_patch: {len(left)} endpoints still differ after the patch, such as {left[:3]}")
+
+
+        return created_gates, connections, rewired, removed, joins, chosen, patched
+
+    # FORMAL CHECK
+    # Random patterns seldom meet a set and a clear in one cycle, so every endpoint's new cone is also proved equal to
+    # the new netlist's with its registers and inputs free. A join that fails is refused and the next one is tried; an
+    # endpoint whose joins keep failing gets its cone copied.
+    refused = defaultdict(set)
+    forced = set()
+    for attempt in range(FORMAL_ROUNDS):
+        created_gates, connections, rewired, removed, joins, chosen, patched = build(refused, forced)
+        failing = formal_check(patched, new, endpoints, os.path.join(os.path.dirname(patch_path) or ".", "formal"))
+        print(f"eco1_patch: round {attempt + 1}, {len(failing)} endpoints fail the proof")
+        if not failing:
+            break
+        for index in failing:
+            if chosen[index] is None:
+                raise SystemExit(f"eco1_patch: the copied cone of {endpoints[index][:2]} fails the proof")
+            refused[index].add(chosen[index])
+            print(f"refused for {endpoints[index][0]}/{endpoints[index][1]}: {chosen[index][0]} join at "
+                  f"{chosen[index][1]}")
+            if len(refused[index]) >= FORMAL_REFUSALS:
+                forced.add(index)
+    else:
+        raise SystemExit(f"eco1_patch: endpoints still fail the proof after {FORMAL_ROUNDS} rounds")
 
     # PATCH FILE
     with open(patch_path, "w") as handle:
