@@ -228,8 +228,10 @@ check_sdc: scripts/check_sdc.tcl
 # MODEL CHECK
 # Each timing model, as one cell in a wrapper with its mode's port budgets, drivers and loads, against flat timing of
 # the delivered netlist and SPEF read as sign-off reads them. The flat sessions of the two corners run side by side,
-# each mode after the other. The same margin serves both modes.
-MODEL_MARGIN ?= 3
+# each mode after the other. The same margin serves both modes. A model may read up to 2.5 ps more slack than flat
+# timing and up to 4 ps less: the hclk port wire, which the wrapper sees as a lumped pin, clocks the model's hclk
+# registers up to 2.2 ps late, and the late clock-to-output arcs read up to 1.24 ps long (doc/integration.rst).
+MODEL_MARGIN ?= 2.5:4
 
 check_models: scripts/port_slack.tcl scripts/compare_models.py tests/cases/model_wrapper.v \
   tests/cases/model_wrapper.sdc tests/cases/model_wrapper_shift.sdc

@@ -39,7 +39,12 @@ def read_sdc_arrivals(path):
 
 
 def main():
-    margin = float(sys.argv[1])
+    # MARGIN
+    # One figure bounds the difference both ways. A pair such as 2.5:4 lets the model read up to 2.5 ps more slack
+    # than the flat timing and up to 4 ps less.
+    above, _, below = sys.argv[1].partition(":")
+    above = float(above)
+    below = float(below) if below else above
     work = sys.argv[2]
     mode = sys.argv[3]
     sdc = sys.argv[4]
@@ -68,7 +73,10 @@ def main():
     # PORT SLACK
     print(f"Worst slack of each interface group in {mode} mode, timing model in a wrapper against flat timing of the "
           "same layout (ps).")
-    print(f"A difference is the model's less the flat one, and none may exceed {margin:.1f} ps.")
+    if above == below:
+        print(f"A difference is the model's less the flat one, and none may exceed {above:.1f} ps.")
+    else:
+        print(f"A difference is the model's less the flat one, and it may lie from {-below:+.1f} to {above:+.1f} ps.")
     largest = (0.0, "")
     for group in GROUPS[mode]:
         print()
@@ -90,7 +98,7 @@ def main():
             for check, side, model_slack, flat_slack in rows:
                 difference = model_slack - flat_slack
                 mark = ""
-                if abs(difference) > margin:
+                if difference > above or difference < -below:
                     mark = "  FAIL"
                     faults.append(f"{group} {check} ({side}) at {corner}: model {model_slack:.2f} ps, flat "
                                   f"{flat_slack:.2f} ps")
