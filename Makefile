@@ -18,7 +18,8 @@ include scripts/ci.mk
 # applies the release bars; the sign-off command takes one or the other.
 # GRADE=g1250 does all of it for the 1.25 GHz grade, in build/g1250.
 # The functional ECO then follows on that layout: the patched copy's synthesis,
-# the ECO stage, its own checks and views, and its own sign-off configuration.
+# the ECO stage, its own checks, benches, equivalence proof and views, and its
+# own sign-off configuration.
 # SIGNOFF_LEVELS=released or eco1 runs one of the two alone.
 SIGNOFF_LEVELS ?= released eco1
 ECO_SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME)_eco1.toml
@@ -40,6 +41,7 @@ signoff:
 	fi; \
 	if echo "$(SIGNOFF_LEVELS)" | grep -qw eco1; then \
 	  $(MAKE) eco1 && $(MAKE) eco1_checks || status=1; \
+	  for check in eco1_bench eco1_unit eco1_equivalence; do $(MAKE) $$check || status=1; done; \
 	  $(MAKE) eco1_views || status=1; \
 	  $(MAKE) eco1_same_abstract || status=1; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \

@@ -79,6 +79,84 @@ in CI too. The bench runs at the 889 ps period that ``design.json`` gives,
 in both grades. Its checks count cycles, so the period does not change what
 it judges, and the power workload of the fast grade runs at 800 ps.
 
+Functional ECO 1
+================
+
+The ECO's bench, coverage and mutants run on the patched copy that make
+writes into ``build/eco1/src`` (``build/g1250/eco1/src``) from
+``eco/format_error_w1c.patch``. Every run of the released bench is kept, and
+only the expectations that the change moves were changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File and place
+     - Change
+     - Reason
+   * - ``sre_ref_model.sv``, ``ID_VALUE``
+     - 0x5352_0100 to 0x5352_0102
+     - the ID of release 1.2
+   * - ``sre_ref_model.sv``, ``read_only()`` and ``access()``
+     - ``FORMAT_ERROR`` left out of the read-only registers, a write always
+       applied
+     - a write is applied with OKAY, also while the group runs
+   * - ``sre_ref_model.sv``, port model
+     - the flag's one exact value becomes two bounds, must be set and may be
+       set, with the count of clears completed before each record's first
+       byte
+     - the order of a clear and a record in the ring or skew buffer is free
+   * - ``harbory_sre_tb.sv``, write hooks
+     - a write of ``FORMAT_ERROR`` opens and closes a clear in the model for
+       each bit written as 1
+     - the model must know which records the clear can reach
+   * - ``harbory_sre_tb.sv``, ``expect_format_error``
+     - checks the must bound taken before the read and the may bound taken
+       after it
+     - the same result as before where no clear is written (``ring_format``)
+   * - ``ahb_config`` run
+     - the line that writes 0xFF to ``FORMAT_ERROR`` is unchanged; its
+       expected response moves from ERROR to OKAY through the model
+     - the register is write-one-to-clear
+   * - ``unit/sre_regs_tb.sv``
+     - ``BLOCK_ID`` 0x5352_0102, a ``FORMAT_ERROR`` write answers OKAY, and
+       the new output ``format_error_clear`` is checked every cycle (equal to
+       ``cmd_wdata[7:0]`` in the execute cycle of the write, else zero)
+     - the unit's new output and response
+   * - ``unit/sre_decompressor_tb.sv``
+     - the new input is driven, and the flag's check at each entry stops
+       once a clear was driven, until the next restart or reset
+     - the flag can now fall without a restart
+
+New runs cover the rows of the function table in doc/interface.rst at the
+ports:
+
+* ``+test=format_clear +seed=31``: the ID; flags set by delta-0 records; a
+  write of bits 31:8 alone changes nothing; clears of 0x81 and 0x14 with
+  random upper bits clear exactly those ports with OKAY; a clear and a read
+  back to back; a clear of a clear flag; a restart clears only its own port;
+  delta-0 records sent after the clear's OKAY set their flags again; a core
+  reset clears every flag, and a clear written during it gets ERROR.
+* ``+test=format_clear_running +seed=37``: two groups run with lanes ready
+  90% of the time; a clear while they run clears the records replayed
+  before the write, and the vectors replayed meanwhile are checked; beats
+  sent after the OKAY set their flags again; ten random clears with delta-0
+  records in flight, whose open bits the model accepts either way.
+* The decompressor's unit bench (``make eco1_unit``) drives the clear in the
+  parse cycle of a delta-0 record (the flag stays set), held up to it, in a
+  later cycle (the flag falls), with no flag set, and in the cycle of a
+  restart, and checks that a restart in the parse cycle wins over the set.
+  On RTL in which the clear wins over the set it fails (``clear in the parse
+  cycle: format_error 0 at offset 3, expected 1``); the ECO configurations
+  plant that change as their fault ``clear_wins``.
+
+The sign-off command takes at most twelve bench runs, which the released
+bench fills. The two new runs are therefore given to it as an extra bench,
+which counts for coverage and mutants but not at a release, and
+``make eco1_bench`` runs all fourteen, which ``make signoff`` and CI require.
+On the released RTL every run of the patched bench fails, because each
+checks the ID at power-up. With only the ID changed, ``ahb_config`` and the
+two new runs fail.
+
 Mutants
 =======
 

@@ -82,6 +82,14 @@ needs_placement check_floorplan_g1250 make check_floorplan GRADE=g1250
 # ONE ABSTRACT AND PIN ORDER FOR BOTH GRADES
 step same_abstract make check_same_abstract
 
+# FUNCTIONAL ECO 1: BENCHES OF THE PATCHED COPY
+# Both grades' ECOs run the same patched RTL and bench, so the 1.125 GHz copy serves.
+step eco1_src make eco1_src
+step signoff_bench_eco1 signoff run signoff/harbory_sre_eco1.toml -j 8 --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_eco1
+step eco1_bench make eco1_bench
+step eco1_unit make eco1_unit
+
 echo
 echo "== summary"
 printf '%s\n' "${summary[@]}"
