@@ -79,9 +79,10 @@ LEF and pin order line by line, the first line aside.
 
 ``make check_models`` times each model as one cell in a small wrapper with
 the port budgets, drivers and loads of its mode, and compares the worst
-slack per interface group with flat timing of the same layout. On the
+slack per interface group with flat timing of the same layout. A model may
+read up to 2.5 ps more slack than flat timing and up to 4 ps less. On the
 released layout they agree within 2.02 ps in functional mode and 1.45 ps in
-shift mode, against a margin of 3 ps:
+shift mode:
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +161,61 @@ Port timing
 Every functional input and output is registered inside the block next to
 its pin, so the budgets stand whatever the block's internal timing does.
 
+Model check margin
+------------------
+
+Two effects separate a model from flat timing, and neither can be changed in
+the way the models are written:
+
+* The ``hclk`` port wire. The wrapper's driver sees the model's ``hclk`` pin
+  as one lumped capacitance (10.5 fF at SS), while in flat timing it drives
+  the port net's resistance as well. The model carries that net from the pin
+  to the root buffer as if an ideal ramp drove it, and the timer adds the
+  net's own slew to the ramp's, so the root buffer sees 52.8 ps of slew in
+  the model against 45.6 ps in flat timing. The root buffer of ``hclk``
+  stands 33 um inside the west edge (1.04 kOhm and 8.3 fF of port net on the
+  1.25 GHz layout, 759 Ohm and 5.1 fF on the 1.125 GHz one), while that of
+  ``core_clk`` stands at its pin, whose registers move by 0.4 ps at most.
+* The late clock-to-output arcs read 0.07 to 1.24 ps more than the same
+  paths timed in the layout session, most on ``hrdata``. The early arcs agree
+  within 0.03 ps.
+
+The data ports' wires, table interpolation and the two timers leave at most
+0.54 ps on the ``hclk`` groups and 1.02 ps on the ``core_clk`` groups. The
+models clock the 118 ``hclk`` registers later than flat timing does (spread
+0.03 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - SS early
+     - SS late
+     - FF early
+     - FF late
+   * - 1.125 GHz
+     - 1.24 ps
+     - 1.55 ps
+     - 0.92 ps
+     - 1.12 ps
+   * - 1.25 GHz
+     - 1.72 ps
+     - 2.13 ps
+     - 1.74 ps
+     - 2.20 ps
+
+A later clock makes output setup and input hold read pessimistic, and input
+setup and output hold optimistic. With the 5% late derate on the
+clock-to-output arcs, the 1.25 GHz layout bounds the differences at 2.15 +
+1.05 x 1.24 + 0.54 = 4.0 ps pessimistic (output setup), 2.21 + 0.54 = 2.8 ps
+pessimistic (input hold) and 1.74 + 0.54 = 2.3 ps optimistic (input setup,
+output hold). The check holds the differences to -4.0 to +2.5 ps. The
+optimistic side, which could hide a miss at the chip, keeps the tighter
+bound. These figures hold for this place of the ``hclk`` root buffer, and the
+same mechanism likely makes the models' ``hclk`` insertion read about 2 ps
+high, which was not measured. The check was seen to reject a doctored row of
++2.60 ps and one of -4.10 ps.
+
 The 1.25 GHz grade
 ==================
 
@@ -209,9 +265,8 @@ above. What differs, from its sign-off timing of the ECO layout
        - +15.2
 
 * The timing models agree with flat timing within 2.97 ps in functional
-  mode and 2.39 ps in shift mode (margin 3 ps). The largest differences are
-  on the ``hclk`` groups, where the models read up to 3 ps less slack than
-  flat timing.
+  mode and 2.39 ps in shift mode, both on the ``hclk`` groups, where the
+  models read less slack than flat timing (see the model check margin above).
 * Power in the sustained workload is 80.3 mW with the specification's SRAM
   adders (76.0 mW at 1.125 GHz), and the static drop is 0.83% on ``VDD``
   and 1.23% on ``VSS`` (``runs/ir_drop.rst``). Power and drop are

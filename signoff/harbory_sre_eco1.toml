@@ -92,11 +92,12 @@ except = ["_086385_", "spare_port0_5", "spare_port0_17", "spare_port0_29", "spar
   "spare_regport_17", "spare_regport_29", "spare_regport_41"]
 reason = "_086385_ is the gate that the patch leaves without a load, and is removed. The 44 spare flops are plain flops clocked from their clusters' leaf clock nets, because a flop with a tied clock is an unclocked register to the timer and a sink without a clock to the clock report, so they join the tree as sinks."
 
-# The patch as planned, about 40 cells with the buffers that isolate the start nets and those of its repair, and the
-# spare set of flow/eco1_spares.tcl, 528 spares and 88 tie cells.
+# Counted before the run: the patch's 20 cells, a buffer for each of the 25 start nets that it reads (the most
+# that the ECO stage adds to keep their load, which also leaves room for its few repair buffers), and the spare set
+# of flow/eco1_spares.tcl, 528 spares and 88 tie cells.
 [[goal]]
 figure = "cells_added"
-max = 656
+max = 661
 
 [[goal]]
 figure = "cells_moved"
@@ -106,7 +107,7 @@ max = 0
 # nets of the spare flops, and the neighbours that the router moved (runs/eco1.rst).
 [[goal]]
 figure = "nets_rerouted"
-max = 242
+max = 240
 
 # The sign-off bench takes twelve runs, which the released bench fills. The two directed runs of the clear count for
 # coverage and mutants here, and make eco1_bench runs them with the twelve.

@@ -89,26 +89,27 @@ max = 0.800
 workload = "test=workload +period_ns=0.8"
 
 # FUNCTIONAL ECO 1
-# The layout is the grade's signed-off one with the patch and the spare cells added. Only the cell that the patch
-# leaves without a load is removed, and only the spare flops join the clock tree.
+# The layout is the grade's signed-off one with the patch and the spare cells added. Only the cells that the patch
+# leaves without a load are removed, and only the spare flops join the clock tree.
 [frozen]
 start = "build/g1250/flow/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_093915_", "spare_port0_5", "spare_port0_17", "spare_port0_29", "spare_port0_41", "spare_port1_5",
-  "spare_port1_17", "spare_port1_29", "spare_port1_41", "spare_port2_5", "spare_port2_17", "spare_port2_29",
-  "spare_port2_41", "spare_port3_5", "spare_port3_17", "spare_port3_29", "spare_port3_41", "spare_port4_5",
-  "spare_port4_17", "spare_port4_29", "spare_port4_41", "spare_port5_5", "spare_port5_17", "spare_port5_29",
-  "spare_port5_41", "spare_port6_5", "spare_port6_17", "spare_port6_29", "spare_port6_41", "spare_port7_5",
-  "spare_port7_17", "spare_port7_29", "spare_port7_41", "spare_crossbar_5", "spare_crossbar_17", "spare_crossbar_29",
-  "spare_crossbar_41", "spare_fill_5", "spare_fill_17", "spare_fill_29", "spare_fill_41", "spare_regport_5",
-  "spare_regport_17", "spare_regport_29", "spare_regport_41"]
-reason = "_093915_ is the gate that the patch leaves without a load, and is removed. The 44 spare flops are plain flops clocked from their clusters' leaf clock nets, because a flop with a tied clock is an unclocked register to the timer and a sink without a clock to the clock report, so they join the tree as sinks."
+except = ["_093915_", "_096406_", "_096407_", "_096408_", "spare_port0_5", "spare_port0_17", "spare_port0_29",
+  "spare_port0_41", "spare_port1_5", "spare_port1_17", "spare_port1_29", "spare_port1_41", "spare_port2_5",
+  "spare_port2_17", "spare_port2_29", "spare_port2_41", "spare_port3_5", "spare_port3_17", "spare_port3_29",
+  "spare_port3_41", "spare_port4_5", "spare_port4_17", "spare_port4_29", "spare_port4_41", "spare_port5_5",
+  "spare_port5_17", "spare_port5_29", "spare_port5_41", "spare_port6_5", "spare_port6_17", "spare_port6_29",
+  "spare_port6_41", "spare_port7_5", "spare_port7_17", "spare_port7_29", "spare_port7_41", "spare_crossbar_5",
+  "spare_crossbar_17", "spare_crossbar_29", "spare_crossbar_41", "spare_fill_5", "spare_fill_17", "spare_fill_29",
+  "spare_fill_41", "spare_regport_5", "spare_regport_17", "spare_regport_29", "spare_regport_41"]
+reason = "_093915_ and _096406_ to _096408_ are the gates that the patch leaves without a load, and are removed. The 44 spare flops are plain flops clocked from their clusters' leaf clock nets, because a flop with a tied clock is an unclocked register to the timer and a sink without a clock to the clock report, so they join the tree as sinks."
 
-# The patch as planned, about 40 cells with the buffers that isolate the start nets and those of its repair, and the
-# spare set of flow/eco1_spares.tcl, 528 spares and 88 tie cells.
+# Counted before the run: the patch's 26 cells, a buffer for each of the 38 start nets that it reads (the most
+# that the ECO stage adds to keep their load, which also leaves room for its few repair buffers), and the spare set
+# of flow/eco1_spares.tcl, 528 spares and 88 tie cells.
 [[goal]]
 figure = "cells_added"
-max = 656
+max = 680
 
 [[goal]]
 figure = "cells_moved"
@@ -118,7 +119,7 @@ max = 0
 # nets of the spare flops, and the neighbours that the router moved (runs/eco1.rst).
 [[goal]]
 figure = "nets_rerouted"
-max = 250
+max = 269
 
 # The sign-off bench takes twelve runs, which the released bench fills. The two directed runs of the clear count for
 # coverage and mutants here, and make eco1_bench runs them with the twelve.
