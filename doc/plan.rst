@@ -826,8 +826,8 @@ clocked register. The spare flops are the only sinks that the tree gains.
 Protocol models
 ===============
 
-We checked the ring protocol and the release pipeline with two Murphi models
-before their RTL, each at the smallest size at which requests collide.
+The ring protocol and the release pipeline were checked with two Murphi
+models before their RTL, each at the smallest size at which requests collide.
 ``make model`` runs them with rumur (Debian package ``rumur``). It generates
 the C verifier, compiles it with ``-O2 -mcx16``, runs it on 4 threads with a
 limit of 5 minutes and fails on any error, deadlock, uncovered scenario or
@@ -893,7 +893,7 @@ a pair from a waiting read, and the fill held by a full ring while the other
 port is granted reads. At this size the ring protocol as specified has no
 counterexample, restart included.
 
-We cut the model down to stay well inside 5 minutes on a loaded machine.
+The model is cut down to stay well inside 5 minutes on a loaded machine.
 With the design's four-beat FIFO it reached 4.7 million states and 192 s, and
 with ``RETURN_DEPTH`` of 3 (one word a cycle) 3.9 million states and 209 s.
 It leaves out:

@@ -219,5 +219,5 @@ Known weaknesses
   of the register port only.
 * The sign-off's gate simulation starts from random states, which the bench
   tolerates. The fetch unit's latency assertion fires on a start of all ones
-  in our own runs, before the first reset, because the reset synchronizer
+  in the project's own runs, before the first reset, because the reset synchronizer
   has not yet acted.

@@ -9,8 +9,8 @@ separate macro tree. There are 32 such pins, not 24: each log bank has one
 First run
 ---------
 
-We took the SRAM clock pins off ``core_clk`` before the tree was built and
-hung each on the leaf net whose buffer stood nearest. Four bank SRAMs (8 to
+The SRAM clock pins were taken off ``core_clk`` before the tree was built
+and each was hung on the leaf net whose buffer stood nearest. Four bank SRAMs (8 to
 11) landed on one leaf, 78 to 89 um from its buffer. At FF the clock of
 ``g_bank[11]`` arrived 192 ps late on that leaf's wire, hold into its write
 data missed by 178 ps, and hold repair added 11,763 buffers (+4.1% of area).

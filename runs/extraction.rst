@@ -2,7 +2,7 @@ Parasitic extraction in the flow and at sign-off
 ================================================
 
 The layout stages extract parasitics with the layout tool's own extractor,
-and sign-off extracts the same DEF with OpenROAD's. We compared the two on
+and sign-off extracts the same DEF with OpenROAD's. The two were compared on
 the released ECO layout, ``5aaab2f43bf4`` (the first 12 characters of the
 sha256 of ``eco.def``), against the SPEF of the sign-off run
 ``signoff_g1250_base`` (configuration ``harbory_sre_g1250``, run with
@@ -10,7 +10,7 @@ sha256 of ``eco.def``), against the SPEF of the sign-off run
 extracts once and times SS, TT and FF on one SPEF. It reads the kit's
 ``rcx_patterns.rules`` with model 0 and sets these cut resistances: V1 to V3
 17.2 ohm, V4 and V5 11.8 ohm, V6 and V7 8.2 ohm, V8 and V9 6.3 ohm. OpenROAD's
-extractor run by us on the same DEF with those values gave its SPEF again,
+extractor, run by the project on the same DEF with those values gave its SPEF again,
 net for net.
 
 Cause
@@ -206,7 +206,7 @@ plus the shortfall per via:
 
 It then extracts with model 0, writes the SPEF and puts the stage's own cut
 resistances back. It stops when no table of the rules file could be scaled,
-which we saw once with a rules file cut short after its header.
+which was seen once with a rules file cut short after its header.
 
 The factors were fitted on ``5aaab2f43bf4``. One extraction per layer, with
 that layer's tables at 1.1, split each net's capacitance into a part per
@@ -224,7 +224,7 @@ layouts that the fit never saw, the median net capacitance went from 1.156 to
 Timing
 ------
 
-We timed ``5aaab2f43bf4`` at 889 ps in a scratch copy of the ECO stage's
+``5aaab2f43bf4`` was timed at 889 ps in a scratch copy of the ECO stage's
 timing session, once with each SPEF: the flow's ``eco.spef`` (before),
 ``extract_layout`` (after) and the sign-off run's SPEF. As in the stage, both
 corners are loaded, ``read_tree_constraints`` reads the SPEF before the
@@ -284,7 +284,7 @@ setting that the timing models use, every flop agreed within 0.6 ps. That is
 the timer and not extraction, and it errs on the safe side. Port paths
 differ, as the last section explains.
 
-The worst endpoint hides the spread, so we compared every endpoint. The FF
+The worst endpoint hides the spread, so every endpoint was compared. The FF
 hold slack of the flow minus that with the sign-off SPEF, median and largest
 (a positive figure is the flow's optimism), in ps:
 

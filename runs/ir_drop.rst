@@ -158,8 +158,8 @@ south (bottom row) to north, in mV::
 The south band is still the highest, at about twice the rest. Its worst
 point is a clock buffer at (32.0, 26.5), 7 um from the VSS bump site at
 (37.6, 30.5), so the way down the via stack under the dense output
-registers and clock leaves limits it there, not the distance to a bump. We
-added no strap metal to the band: the drop is 1.8 points under the limit,
+registers and clock leaves limits it there, not the distance to a bump. No
+strap metal was added to the band: the drop is 1.8 points under the limit,
 and more M5 and M6 there would take tracks from the densest routing of the
 block. The ``harbory_sre:ir`` row is removed from ``signoff/pending``.
 

@@ -3,11 +3,11 @@ Port paths in the flow and at sign-off
 
 The third whole sign-off run found hold at FF of +3.0 ps on ``scan_in[7]``
 into ``u_regs.scratch[27]``, while the flow's own report on the same layout
-read port paths about 7 ps more optimistically. We rebuilt the sign-off's
-timing session in OpenROAD on the sign-off's own database and SPEF of that
-run. It gave the sign-off's figures on all 37,005 endpoints (+3.00 ps hold
-at FF, +49.48 ps setup at SS) with the same reference registers, and we then
-changed one setting at a time toward the flow's session.
+read port paths about 7 ps more optimistically. The sign-off's
+timing session was rebuilt in OpenROAD on the sign-off's own database and
+SPEF of that run. It gave the sign-off's figures on all 37,005 endpoints (+3.00 ps hold
+at FF, +49.48 ps setup at SS) with the same reference registers, and then
+one setting was changed at a time toward the flow's session.
 
 Cause
 -----

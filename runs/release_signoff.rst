@@ -134,7 +134,7 @@ The model check of the fast grade passes with less room than the released
 grade's: the ``hclk`` groups read up to 2.97 ps less slack in the models
 than in flat timing, against the margin of 3 ps. The difference is on the
 safe side for every group, and it is the same in both modes, so it does not
-come from a mode's constraints. We left the margin as it was for release
+come from a mode's constraints. The margin stayed as it was for release
 1.1. For release 1.2 the cause was measured: the ``hclk`` port wire, which
 the model check's wrapper sees as a lumped pin, and long late
 clock-to-output arcs. The margin is now derived from them, -4.0 to +2.5 ps

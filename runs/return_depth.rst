@@ -1,8 +1,8 @@
 RETURN_DEPTH trial at first synthesis
 =====================================
 
-We synthesized the block and ran the throughput runs of the top-level
-testbench at ``RETURN_DEPTH`` of 8, 9 and 10, to set the depth by the rule of
+The block was synthesized and the throughput runs of the top-level
+testbench were run at ``RETURN_DEPTH`` of 8, 9 and 10, to set the depth by the rule of
 the specification: the depth in that range whose cell count lies nearest the
 50,000-cell estimate. Every figure here comes from commit
 ``1a2a43b719c61477352850cc2185cb526d491f65``. For each depth the commit was
@@ -124,7 +124,7 @@ Estimates and what was not checked
 * The macro timing views have a single typical corner (0.7 V, 25 C).
   Synthesis times the SRAM paths with them beside the SS cell libraries, so
   the gates on those paths are sized against typical macro timing. Their
-  share of the count was not measured. We take it to be small against a gap
+  share of the count was not measured. It is taken to be small against a gap
   of 11,000 cells, but the cell counts and standard-cell areas are estimates
   in this respect.
 * The throughput figures are cycle counts from the behavioural SRAM models of

@@ -2,7 +2,7 @@ Speed grade 1.25 GHz: first timing and closure
 ===============================================
 
 The 1.25 GHz grade (``harbory_sre_g1250``) is the released block with a core
-period of 800 ps. We first timed the released layout (``eco.def``, sha256
+period of 800 ps. The released layout was first timed (``eco.def``, sha256
 ``5aaab2f43bf4``, commit ``92791a8``) at 800 ps with the sign-off's own timing,
 ``signoff run signoff/harbory_sre_g1250.toml --only slack,goals,sdc,exceptions,constrained``
 with the released layout given as the layout. That run is the baseline of the
@@ -180,7 +180,7 @@ skew 61.1 and 52.2 ps.
 
 With SLVT allowed in the layout steps (synthesis still without it), the flow
 read +57.3 ps for 4.2% SLVT. Step 1 meets the period with 32 ps of margin
-without SLVT, so we keep SLVT out of the grade and save its leakage. The
+without SLVT, so SLVT stays out of the grade and save its leakage. The
 later steps of the plan (sizing and buffering beyond the flow's repair,
 placement of the port slices, useful skew, an RTL retime) were not needed
 and were not tried.
