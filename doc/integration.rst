@@ -272,6 +272,37 @@ above. What differs, from its sign-off timing of the ECO layout
   and 1.23% on ``VSS`` (``runs/ir_drop.rst``). Power and drop are
   estimates, as for the released grade.
 
+Release 1.2: functional ECO 1
+=============================
+
+From release 1.2 the block's function differs in one register, and its
+layouts are the released ones of each grade with an ECO. For chip
+integration:
+
+* ``FORMAT_ERROR`` (0x114) is write-one-to-clear. A write completes with
+  OKAY and clears each port's flag whose bit is 1; a delta-0 record parsed in
+  the cycle of the clear keeps its flag set. Up to release 1.1 a write
+  completed with ERROR. Software that cleared the flags by restarting a
+  port can now write the register instead, also while the port's group runs
+  (``interface.rst``, Format error flag).
+* ``ID`` (0x000) reads 0x5352_0102.
+* The abstract and the pin order are unchanged: ``make eco1_same_abstract``
+  (``GRADE=g1250`` for the fast grade) compares each ECO's LEF and pin order
+  with its grade's released ones, line by line but for the first. The die,
+  the pins, the macro places and the clock tree's cells stay as released.
+* The timing models are new, written from each ECO layout as for the released
+  layouts: ``views/eco1/`` (1.125 GHz, ``eco1.def`` ``16a43b735414``) and
+  ``views/g1250/eco1/`` (1.25 GHz, ``95ef708c84dd``). The clear's paths are
+  internal; at the ports only ``hrdata`` gains a gate in the path of bit 1.
+  In flat timing the worst slack of each port group moves by 2.6 ps at
+  most, but for the AHB outputs of the 1.125 GHz ECO, whose setup slack at
+  SS falls by 22.9 ps to +1,316.9 ps; the models' clock insertion moves by
+  0.3 ps at most (``runs/eco1.rst``, Port timing and the views).
+* Each layout carries 616 spare cells (528 gates and flops, 88 tie cells), so
+  that the next change can be metal-only. Their places are listed by unit in
+  the ECO build folder (``spares.rpt``). The 44 spare flops are sinks of the
+  clock tree, and the insertion and skew above were measured with them.
+
 Trace DMA
 =========
 

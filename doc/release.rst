@@ -2,6 +2,116 @@
 Releases
 ========
 
+Release 1.2
+===========
+
+Release 1.2 is the first functional change of the block, made as an ECO on
+each grade's signed-off layout: ``FORMAT_ERROR`` becomes write-one-to-clear
+(``interface.rst``, Format error flag) and ``ID`` reads 0x5352_0102. The
+released layouts stay as they are, and make rebuilds them bit for bit
+(``eco.def``, SHA-256 ``5aaab2f43bf4`` and ``3f5246e16ecd``); the ECO stage
+then writes the ECO layouts, ``eco1.def`` ``16a43b735414`` (1.125 GHz) and
+``95ef708c84dd`` (1.25 GHz), which are the product from this release. The
+change to RTL and testbench is ``eco/format_error_w1c.patch``, applied to a
+copy in each ECO's build folder; ``rtl/`` and ``tb/`` are as released.
+
+Both grades and their ECOs were built in a clean clone of commit
+``cf6df20`` with ``build/`` empty, and the ECO configurations were recorded
+there by ``make signoff SIGNOFF_LEVELS=eco1 SIGNOFF_ARGS=--record`` for each
+grade (``runs/release12_signoff.rst``), whose figures stand in
+``runs/signoff.csv``. The release commit adds only those figures and the
+documents. In the same clone, brought to the release commit, ``make signoff
+SIGNOFF_ARGS=--release`` is then run for each grade, which signs off the
+released and the ECO configuration with the release bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or bound
+     - 1.125 GHz ECO
+     - 1.25 GHz ECO
+   * - Core clock period
+     - 889 ps; 800 ps for the fast grade
+     - 889 ps
+     - 800 ps
+   * - Setup slack, worst of both modes (SS)
+     - 0 or more
+     - +61.8 ps
+     - +31.1 ps
+   * - Hold slack, worst of both modes (FF)
+     - 0 or more
+     - +13.9 ps
+     - +14.3 ps
+   * - The clear's worst path (SS, ECO stage)
+     - 0 or more
+     - +106.7 ps
+     - +43.1 ps
+   * - Cells added, removed, resized, moved
+     - 661 and 680 added at most, 0 moved
+     - 652, 1, 0, 0
+     - 664, 4, 0, 0
+   * - Nets rerouted
+     - 240 and 269 at most
+     - 240
+     - 269
+   * - Clock insertion, ``core_clk``, with derates
+     - 350 ps
+     - 280.9 to 336.6 ps (SS), 164.2 to 218.8 ps (FF)
+     - 275.1 to 335.7 ps (SS), 166.9 to 219.1 ps (FF)
+   * - Clock skew
+     - 80 ps
+     - 55.7 ps (SS), 54.6 ps (FF)
+     - 60.6 ps (SS), 52.2 ps (FF)
+   * - SLVT share
+     - 28%
+     - 0%
+     - 0%
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 3%
+     - 1.06%, 1.15%
+     - 0.84%, 1.23%
+   * - Power in the sustained workload (estimate)
+     -
+     - 76.1 mW
+     - 80.4 mW
+   * - Cells at synthesis of the patched RTL
+     - about 50,000 (estimate)
+     - 61,200
+     - 62,662
+
+Changes from release 1.1:
+
+* ``FORMAT_ERROR`` (0x114) is write-one-to-clear with an OKAY response; a
+  flag set in the cycle of its clear stays set, a restart still clears it,
+  and bits 31:8 of the write are ignored. ``ID`` reads 0x5352_0102.
+* The ECO stage (``flow/eco1.mk``, ``flow/eco1.tcl``): synthesis of the
+  patched copy, a patch of joining gates proved cone by cone, placement in
+  free sites with every start cell locked, repair of the new nets only,
+  incremental routing and the fitted extraction. 616 spare cells (528
+  gates and plain flops in RVT, 88 tie cells) stand in 11 clusters by unit.
+* The sign-off configurations ``harbory_sre_eco1`` and
+  ``harbory_sre_g1250_eco1``, each holding the ECO layout to its grade's
+  released ``eco.def`` with ``[frozen]``, and bounding cells added, cells
+  moved and nets rerouted as goals.
+* The bench of the patched copy keeps every released run, changes the
+  expectations of ``ID`` and of a write to ``FORMAT_ERROR``, and adds two
+  directed runs and the decompressor's set-wins unit test
+  (``verification.rst``, Functional ECO 1). A fault in which the clear wins
+  is caught.
+* Views of each ECO layout under ``views/eco1/`` and ``views/g1250/eco1/``;
+  the abstract and the pin order are the released ones.
+* The model check's margin is derived, -4.0 to +2.5 ps
+  (``integration.rst``, Model check margin).
+
+Not covered in 1.2:
+
+* The order of a clear and a delta-0 parse in one cycle is shown only in the
+  decompressor's unit bench, since at the ports it is free.
+* No metal-only change has been tried on the spare cells.
+* SRAM views are typical only, so slack through the SRAMs, power and IR
+  drop are estimates, as in 1.1.
+
 Release 1.1
 ===========
 

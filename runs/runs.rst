@@ -230,3 +230,43 @@ beside this file.
      - 0
      - 25,850
      - ``release_signoff.rst``
+   * - ECO 1, whole cones copied, 1.125 GHz
+     - ECO stage on ``5aaab2f43bf4``, first attempt
+     - ECO stage, routed
+     - -26.7
+     -
+     -
+     -
+     -
+     -
+     - ``eco1.rst``
+   * - ECO 1, joins without buffers on start nets, 1.25 GHz
+     - ECO stage on ``3f5246e16ecd``, first attempt
+     - ECO stage, routed
+     - -88 (``port_group``)
+     -
+     -
+     -
+     -
+     -
+     - ``eco1.rst``
+   * - ECO 1 sign-off, 1.125 GHz
+     - clean clone of ``cf6df20``
+     - sign-off, PASS (recorded)
+     - +61.8
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 25,879
+     - ``release12_signoff.rst``
+   * - ECO 1 sign-off, 1.25 GHz
+     - clean clone of ``cf6df20``
+     - sign-off, PASS (recorded)
+     - +31.1
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 25,922
+     - ``release12_signoff.rst``

@@ -17,6 +17,24 @@ harbory_sre,setup_slack_ns,0.061131
 harbory_sre,synth_cells,61126
 harbory_sre,timed_endpoints,74085
 harbory_sre,wire_length_um,610226
+harbory_sre_eco1,bench_incompressible_vectors_per_cycle,0.7273
+harbory_sre_eco1,bench_read_latency_cycles,7
+harbory_sre_eco1,bench_read_latency_spread_cycles,0
+harbory_sre_eco1,bench_sustained_min_skew_entries,21
+harbory_sre_eco1,bench_sustained_vectors_per_cycle,1
+harbory_sre_eco1,cell_area_um2,12770.4
+harbory_sre_eco1,core_area_um2,45854.9
+harbory_sre_eco1,die_area_um2,47731.4
+harbory_sre_eco1,excepted_endpoints,5706
+harbory_sre_eco1,exceptions,18
+harbory_sre_eco1,hold_slack_ns,0.01392
+harbory_sre_eco1,max_delays_ns,11.333
+harbory_sre_eco1,period_ns,0.889
+harbory_sre_eco1,power_mw,76.0644
+harbory_sre_eco1,setup_slack_ns,0.061781
+harbory_sre_eco1,synth_cells,61176
+harbory_sre_eco1,timed_endpoints,74085
+harbory_sre_eco1,wire_length_um,612717
 harbory_sre_g1250,bench_incompressible_vectors_per_cycle,0.7273
 harbory_sre_g1250,bench_read_latency_cycles,7
 harbory_sre_g1250,bench_read_latency_spread_cycles,0
@@ -35,3 +53,21 @@ harbory_sre_g1250,setup_slack_ns,0.032272
 harbory_sre_g1250,synth_cells,62446
 harbory_sre_g1250,timed_endpoints,74085
 harbory_sre_g1250,wire_length_um,616322
+harbory_sre_g1250_eco1,bench_incompressible_vectors_per_cycle,0.7273
+harbory_sre_g1250_eco1,bench_read_latency_cycles,7
+harbory_sre_g1250_eco1,bench_read_latency_spread_cycles,0
+harbory_sre_g1250_eco1,bench_sustained_min_skew_entries,21
+harbory_sre_g1250_eco1,bench_sustained_vectors_per_cycle,1
+harbory_sre_g1250_eco1,cell_area_um2,12813.8
+harbory_sre_g1250_eco1,core_area_um2,45854.9
+harbory_sre_g1250_eco1,die_area_um2,47731.4
+harbory_sre_g1250_eco1,excepted_endpoints,5706
+harbory_sre_g1250_eco1,exceptions,18
+harbory_sre_g1250_eco1,hold_slack_ns,0.014349
+harbory_sre_g1250_eco1,max_delays_ns,11.2
+harbory_sre_g1250_eco1,period_ns,0.8
+harbory_sre_g1250_eco1,power_mw,80.4418
+harbory_sre_g1250_eco1,setup_slack_ns,0.031108
+harbory_sre_g1250_eco1,synth_cells,62638
+harbory_sre_g1250_eco1,timed_endpoints,74085
+harbory_sre_g1250_eco1,wire_length_um,618754
