@@ -5,7 +5,7 @@ Releases
 Release 1.2
 ===========
 
-Release 1.2 is the first functional change of the block, made as an ECO on
+Release 1.2 is commit ``0a3e207``, the first functional change of the block, made as an ECO on
 each grade's signed-off layout: ``FORMAT_ERROR`` becomes write-one-to-clear
 (``interface.rst``, Format error flag) and ``ID`` reads 0x5352_0102. The
 released layouts stay as they are, and make rebuilds them bit for bit
@@ -20,9 +20,11 @@ Both grades and their ECOs were built in a clean clone of commit
 there by ``make signoff SIGNOFF_LEVELS=eco1 SIGNOFF_ARGS=--record`` for each
 grade (``runs/release12_signoff.rst``), whose figures stand in
 ``runs/signoff.csv``. The release commit adds only those figures and the
-documents. In the same clone, brought to the release commit, ``make signoff
-SIGNOFF_ARGS=--release`` is then run for each grade, which signs off the
-released and the ECO configuration with the release bars.
+documents. In the same clone, brought to the release commit, the sign-off
+with its release bars passed for ``harbory_sre_eco1``,
+``harbory_sre_g1250_eco1`` and ``harbory_sre`` with nothing open;
+the run for ``harbory_sre_g1250``, whose layout is the one signed off in
+1.1, had not ended when these figures were written (``runs/release12_signoff.rst``).
 
 .. list-table::
    :header-rows: 1

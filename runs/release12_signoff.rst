@@ -186,8 +186,105 @@ released), with 3.12 mW of leakage; the drop is 0.84% on ``VDD`` (at
 The release bars
 ----------------
 
-The release commit adds the figures of these two runs to
-``runs/signoff.csv`` with the documents. The sign-off with its release bars
-is then run on it, in the same clone, by ``make signoff
-SIGNOFF_ARGS=--release`` for each grade, which signs off the released and
-the ECO configuration in turn.
+The release commit, ``0a3e207``, adds the figures of these two runs to
+``runs/signoff.csv`` with the documents. In the same clone, brought to that
+commit, the sign-off ran with its release bars on each configuration, one
+run at a time:
+
+* ``harbory_sre_eco1``: ``make signoff SIGNOFF_LEVELS=eco1
+  SIGNOFF_ARGS=--release``, all of the ECO level again: the own checks, the
+  benches, the equivalence proof, the views and their checks, then the
+  sign-off command.
+* ``harbory_sre_g1250_eco1``: ``signoff run
+  signoff/harbory_sre_g1250_eco1.toml -j 8 --release``, on the build of its
+  recorded ``make signoff`` above.
+* ``harbory_sre`` and ``harbory_sre_g1250``: the released level's own checks
+  and view checks of ``make signoff`` (``clock_report``, ``vt_share``,
+  ``utilization``, ``bank_report``, ``scan_shift``, ``xcheck``, ``views``,
+  ``check_lef``, ``check_sdc``, ``check_models``), each run by make in that
+  clone, then ``signoff run signoff/NAME.toml -j 8 --release``. The checks
+  ran beside the ECO configurations' sign-off runs, so that only the
+  sign-off runs went one after the other.
+
+1.125 GHz ECO, release bars::
+
+  PASS  lock         2 of 2 items passed, 2 s
+  PASS  rebuilt      7 of 7 items passed, 7 s
+  PASS  frozen       7 of 7 items passed, 545 s
+  PASS  slack        36 of 36 items passed, 758 s
+  PASS  drc          3 of 3 items passed, 2615 s
+  PASS  mutants      2 of 2 items passed, 2675 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 185 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS harbory_sre_eco1: 32 passed; not applicable: antenna, levels
+
+Its figures equal the recorded ones: setup +61.8 ps, hold +13.9 ps,
+cells_added 652, nets_rerouted 240, 76.06 mW.
+
+1.25 GHz ECO, release bars::
+
+  PASS  lock         2 of 2 items passed, 2 s
+  PASS  rebuilt      7 of 7 items passed, 7 s
+  PASS  frozen       7 of 7 items passed, 634 s
+  PASS  slack        36 of 36 items passed, 720 s
+  PASS  drc          3 of 3 items passed, 2572 s
+  PASS  mutants      2 of 2 items passed, 2594 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 172 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS harbory_sre_g1250_eco1: 32 passed; not applicable: antenna, levels
+
+Its figures equal the recorded ones: setup +31.1 ps, hold +14.3 ps,
+cells_added 664, nets_rerouted 269, 80.44 mW.
+
+1.125 GHz released layout, release bars::
+
+  PASS  lock         3 of 3 items passed, 2 s
+  PASS  rebuilt      7 of 7 items passed, 8 s
+  PASS  slack        36 of 36 items passed, 813 s
+  PASS  clocks       16 of 16 items passed, 2134 s
+  PASS  power        4 of 4 items passed, 2226 s
+  PASS  ir           2 of 2 items passed, 2528 s
+  PASS  mutants      2 of 2 items passed, 2644 s
+  PASS  drc          3 of 3 items passed, 2646 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS harbory_sre: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal release 1.1's: setup +61.1 ps, hold +14.0 ps, 75.97 mW.
+
+The own checks and view checks on ``5aaab2f43bf4`` in the clone, as in 1.1::
+
+  insertion 280.9 to 336.5 ps, skew 55.7 ps      clock_report slow: PASS
+  insertion 164.2 to 218.7 ps, skew 54.6 ps      clock_report fast: PASS
+  SL        0 cells   0.0%                       vt_share: PASS
+  final utilization  56.8%, aspect 1.200          utilization: PASS
+  bank_report: PASS
+  SCAN SHIFT PASS
+  XCHECK PASS
+  views: PASS, 13 views in build/views
+  check_lef: PASS
+  check_sdc: PASS (func and shift at SS and FF)
+  check_models: func PASS, largest difference -2.02 ps (ahb setup out at SS)
+  check_models: shift PASS, largest difference -1.45 ps (hclk_chain setup out at SS)
+
+1.25 GHz released layout: the own checks and view checks on
+``3f5246e16ecd`` in the clone, as in 1.1::
+
+  insertion 274.5 to 335.6 ps, skew 61.1 ps      clock_report slow: PASS
+  insertion 166.9 to 219.1 ps, skew 52.2 ps      clock_report fast: PASS
+  SL        0 cells   0.0%                       vt_share: PASS
+  final utilization  56.9%, aspect 1.200          utilization: PASS
+  bank_report: PASS
+  SCAN SHIFT PASS
+  XCHECK PASS
+  views: PASS, 13 views in build/g1250/views
+  check_lef: PASS
+  check_sdc: PASS (func and shift at SS and FF)
+  check_models: func PASS, largest difference -2.97 ps (ahb setup out at SS)
+  check_models: shift PASS, largest difference -2.39 ps (hclk_chain setup out at FF)
+
+The sign-off run of ``harbory_sre_g1250`` with the release bars started on
+the same commit after the other three; it had not ended when these figures
+were written, and it is not recorded here.

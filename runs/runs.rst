@@ -270,3 +270,33 @@ beside this file.
      - 0
      - 25,922
      - ``release12_signoff.rst``
+   * - release bars, ECO 1, 1.125 GHz
+     - ``0a3e207``, build of the clean clone of ``cf6df20``
+     - sign-off ``--release``, PASS
+     - +61.8
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 25,879
+     - ``release12_signoff.rst``
+   * - release bars, ECO 1, 1.25 GHz
+     - ``0a3e207``, build of the clean clone of ``cf6df20``
+     - sign-off ``--release``, PASS
+     - +31.1
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 25,922
+     - ``release12_signoff.rst``
+   * - release bars, 1.125 GHz, release 1.2
+     - ``0a3e207``, build of the clean clone of ``cf6df20``
+     - sign-off ``--release``, PASS
+     - +61.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 25,807
+     - ``release12_signoff.rst``
