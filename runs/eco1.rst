@@ -220,8 +220,14 @@ patch changed (``release12_signoff.rst``). At 1.25 GHz the worst setup path
 is now ``u_core_config.port_group[22]`` to ``u_core_config.ring_start[50]``
 at +31.11 ps, against the released +32.27 ps on
 ``g_port[2].u_decompressor.entry_hold[0]`` to
-``g_port[2].u_skew_buffer.held[9]``; which change of the stage took the
-1.2 ps was not traced. The spares add 657.8 nW of leakage at SS (56.5 nW at
+``g_port[2].u_skew_buffer.held[9]``, which now reads +31.58 ps. The new
+worst path had +36.84 ps in the released layout. Its launch flop's leaf
+clock net, ``clknet_leaf_104_core_clk``, gained the spare flop
+``spare_crossbar_41``, and its load rose from 16.43 to 22.21 fF. The leaf
+buffer then takes 2.6 ps longer and its slower edge adds 2.5 ps to the
+flop's clock-to-output delay, so the launch comes 5.6 ps later while the
+capture flop's leaf is unchanged (flat SS timing of the grade's released and ECO views in
+the clean clone). The spares add 657.8 nW of leakage at SS (56.5 nW at
 FF) by the Liberty tables (``eco1_spares.rpt``); sign-off's power is for
 the sustained workload at TT, in which of the spares only the 44 flops'
 clock pins toggle. Power rose by 0.10 mW in each grade.
@@ -306,7 +312,39 @@ than 1.75 ps at 1.125 GHz and 2.62 ps at 1.25 GHz, with one exception: the
 AHB outputs of the 1.125 GHz ECO lose 22.9 ps of setup slack at SS (11.3 ps
 at FF), from +1,339.8 ps (``hrdata[0]``) to +1,316.9 ps (``hrdata[17]``),
 both from ``u_regs.phase[2]``, against a budget of 2 ns.
-Which change of the stage slows that path was not traced. The clock
+The path is the read multiplexer's shared decode. ``hrdata[1]``'s copied
+cone ends in a new OA331 (``eco1_cell_19``) that takes the place of the
+removed AO32 ``_086385_``, and its B1 and C1 inputs join two decode nets
+that also drive the other read bits: ``net2057`` (12 to 13 loads, 8.53 to
+9.83 fF) and ``_031599_`` (9 to 10 loads, 6.51 to 7.83 fF). Both drivers
+stay as they were, because the stage repairs new nets only, and their
+slower edges reach every ``hrdata`` bit. A flat SS timing of the released
+and ECO views in the clean clone gives the steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of the path
+     - Released (ps)
+     - ECO (ps)
+   * - ``rebuffer2057`` (INVx1), one load more
+     - 52.45
+     - 58.68
+   * - ``rebuffer2059`` (INVx2), slower input edge
+     - 72.21
+     - 74.98
+   * - ``_075378_`` (OR3x1), one load more
+     - 84.23
+     - 93.11
+   * - ``_086397_`` (OA331x1), slower input edge
+     - 111.71
+     - 116.22
+   * - Arrival at ``hrdata[17]``
+     - 724.63
+     - 748.41
+
+With 1,316.9 ps of slack left on these outputs, the two drivers were not
+resized. The clock
 insertion that the timing models give changes by at most 0.3 ps:
 
 .. list-table::
