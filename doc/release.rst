@@ -21,10 +21,10 @@ there by ``make signoff SIGNOFF_LEVELS=eco1 SIGNOFF_ARGS=--record`` for each
 grade (``runs/release12_signoff.rst``), whose figures stand in
 ``runs/signoff.csv``. The release commit adds only those figures and the
 documents. In the same clone, brought to the release commit, the sign-off
-with its release bars passed for ``harbory_sre_eco1``,
-``harbory_sre_g1250_eco1`` and ``harbory_sre`` with nothing open;
-the run for ``harbory_sre_g1250``, whose layout is the one signed off in
-1.1, had not ended when these figures were written (``runs/release12_signoff.rst``).
+with its release bars passed for all four configurations with nothing
+open. The released configurations ``harbory_sre`` and ``harbory_sre_g1250``,
+whose layouts are the ones signed off in 1.1, each passed by ``make signoff
+SIGNOFF_LEVELS=released SIGNOFF_ARGS=--release`` (``runs/release12_signoff.rst``).
 
 .. list-table::
    :header-rows: 1

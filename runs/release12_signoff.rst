@@ -204,7 +204,15 @@ run at a time:
   ``check_lef``, ``check_sdc``, ``check_models``), each run by make in that
   clone, then ``signoff run signoff/NAME.toml -j 8 --release``. The checks
   ran beside the ECO configurations' sign-off runs, so that only the
-  sign-off runs went one after the other.
+  sign-off runs went one after the other. This passed for ``harbory_sre``.
+  The run for ``harbory_sre_g1250`` stopped after its bench check, when the
+  build machine stopped, and gave no verdict.
+* ``harbory_sre_g1250`` and ``harbory_sre`` again, each as one make
+  invocation in the same clone at the same commit, one after the other:
+  ``make signoff GRADE=g1250 SIGNOFF_LEVELS=released SIGNOFF_ARGS=--release``
+  and ``make signoff SIGNOFF_LEVELS=released SIGNOFF_ARGS=--release``. Each
+  finds the flow up to date, runs every own check and view check, then the
+  sign-off command.
 
 1.125 GHz ECO, release bars::
 
@@ -285,6 +293,44 @@ The own checks and view checks on ``5aaab2f43bf4`` in the clone, as in 1.1::
   check_models: func PASS, largest difference -2.97 ps (ahb setup out at SS)
   check_models: shift PASS, largest difference -2.39 ps (hclk_chain setup out at FF)
 
-The sign-off run of ``harbory_sre_g1250`` with the release bars started on
-the same commit after the other three; it had not ended when these figures
-were written, and it is not recorded here.
+1.25 GHz released layout, release bars, by ``make signoff GRADE=g1250
+SIGNOFF_LEVELS=released SIGNOFF_ARGS=--release``::
+
+  PASS  lock         2 of 2 items passed, 2 s
+  PASS  rebuilt      7 of 7 items passed, 6 s
+  PASS  equiv        6 of 6 items passed, 432 s
+  PASS  bench        16 of 16 items passed, 546 s
+  PASS  slack        36 of 36 items passed, 611 s
+  PASS  power        4 of 4 items passed, 1601 s
+  PASS  clocks       16 of 16 items passed, 1872 s
+  PASS  ir           2 of 2 items passed, 1876 s
+  PASS  mutants      2 of 2 items passed, 2279 s
+  PASS  drc          3 of 3 items passed, 2364 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS harbory_sre_g1250: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal release 1.1's: setup +32.3 ps at SS, hold +14.3 ps at
+FF, 80.34 mW, drop 1.23%. The own checks and view checks of that make
+invocation gave the lines above again, figure for figure.
+
+1.125 GHz released layout, release bars, by ``make signoff
+SIGNOFF_LEVELS=released SIGNOFF_ARGS=--release``::
+
+  PASS  lock         3 of 3 items passed, 2 s
+  PASS  rebuilt      7 of 7 items passed, 6 s
+  PASS  bench        16 of 16 items passed, 192 s
+  PASS  slack        36 of 36 items passed, 649 s
+  PASS  equiv        6 of 6 items passed, 705 s
+  PASS  power        4 of 4 items passed, 1426 s
+  PASS  ir           2 of 2 items passed, 1721 s
+  PASS  clocks       16 of 16 items passed, 2156 s
+  PASS  mutants      2 of 2 items passed, 2368 s
+  PASS  drc          3 of 3 items passed, 2402 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS harbory_sre: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal the direct run's above: setup +61.1 ps, hold +14.0 ps,
+75.97 mW, drop 1.15%. Its own checks and view checks gave the 1.125 GHz
+lines above again, figure for figure.

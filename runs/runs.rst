@@ -292,11 +292,21 @@ beside this file.
      - ``release12_signoff.rst``
    * - release bars, 1.125 GHz, release 1.2
      - ``0a3e207``, build of the clean clone of ``cf6df20``
-     - sign-off ``--release``, PASS
+     - sign-off ``--release`` and ``make signoff`` ``--release``, PASS
      - +61.1
      - 0
      - +14.0
      - 0
      - 0
      - 25,807
+     - ``release12_signoff.rst``
+   * - release bars, 1.25 GHz, release 1.2
+     - ``0a3e207``, build of the clean clone of ``cf6df20``
+     - ``make signoff`` ``--release``, PASS
+     - +32.3
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 25,850
      - ``release12_signoff.rst``
