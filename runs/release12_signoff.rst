@@ -197,7 +197,9 @@ run at a time:
   sign-off command.
 * ``harbory_sre_g1250_eco1``: ``signoff run
   signoff/harbory_sre_g1250_eco1.toml -j 8 --release``, on the build of its
-  recorded ``make signoff`` above.
+  recorded ``make signoff`` above, and later again as one make invocation,
+  ``make signoff GRADE=g1250 SIGNOFF_LEVELS=eco1 SIGNOFF_ARGS=--release``,
+  after the two released levels below.
 * ``harbory_sre`` and ``harbory_sre_g1250``: the released level's own checks
   and view checks of ``make signoff`` (``clock_report``, ``vt_share``,
   ``utilization``, ``bank_report``, ``scan_shift``, ``xcheck``, ``views``,
@@ -245,6 +247,23 @@ cells_added 652, nets_rerouted 240, 76.06 mW.
 
 Its figures equal the recorded ones: setup +31.1 ps, hold +14.3 ps,
 cells_added 664, nets_rerouted 269, 80.44 mW.
+
+The make invocation with the release bars on the same build ran the ECO
+level's own checks, the patched copy's 14 bench runs and four unit benches,
+the equivalence proof, the views and their checks and the abstract
+comparison, all passing with the figures of the recorded run, then::
+
+  PASS  frozen       7 of 7 items passed, 480 s
+  PASS  slack        36 of 36 items passed, 691 s
+  PASS  mutants      2 of 2 items passed, 2360 s
+  PASS  drc          3 of 3 items passed, 2382 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 168 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS harbory_sre_g1250_eco1: 32 passed; not applicable: antenna, levels
+
+with the same figures: setup +31.1 ps, hold +14.3 ps, cells_added 664,
+cells_removed 4, nets_rerouted 269, 80.44 mW.
 
 1.125 GHz released layout, release bars::
 

@@ -282,7 +282,7 @@ beside this file.
      - ``release12_signoff.rst``
    * - release bars, ECO 1, 1.25 GHz
      - ``0a3e207``, build of the clean clone of ``cf6df20``
-     - sign-off ``--release``, PASS
+     - sign-off ``--release`` and ``make signoff`` ``--release``, PASS
      - +31.1
      - 0
      - +14.3
