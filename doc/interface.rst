@@ -143,8 +143,8 @@ after the crossing handshake, with wait states.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5352_0102
-     - block identifier and revision (0x0102 is release 1.2)
+     - 0x5352_0103
+     - block identifier and revision (0x0103 is release 1.3)
    * - 0x004
      - ``SCRATCH``
      - RW
@@ -203,7 +203,8 @@ after the crossing handshake, with wait states.
      - ``RING_STATUS[p]``
      - RO
      - 0
-     - [9:0] write pointer, [19:10] read pointer, [26:20] skew-buffer entries
+     - [9:0] write pointer, [19:10] read pointer, [26:20] skew-buffer entries,
+       [27] port p's format error flag, [31:28] read as 0
 
 A read of a status register (``FILL_HOLD``, ``FORMAT_ERROR``, ``RING_STATUS``)
 returns the value that it holds in one core cycle after the start of the
@@ -261,6 +262,18 @@ follows:
    * - Restart of port p, or a core reset
      - Clears the flag, as does a clear. A restart wins over a set in the same
        cycle.
+
+Bit 27 of ``RING_STATUS[p]`` is port p's flag as ``FORMAT_ERROR`` holds it,
+taken in the same core cycle as the pointers and the skew-buffer entries of
+that read. A clear therefore shows in every later read of ``RING_STATUS[p]``,
+unless a delta-0 record of port p is parsed in or after the clear's cycle. The
+cases of the table above apply to bit 27 as they do to ``FORMAT_ERROR``: a
+record already in the ring or the skew buffer when the clear is written may or
+may not set it again.
+
+In release 1.2, ``ID`` read 0x5352_0102 and bits 31:27 of ``RING_STATUS[p]``
+read as 0, so software learned a port's flag only from a second access to
+``FORMAT_ERROR``, taken in another core cycle.
 
 Up to release 1.1, ``ID`` read 0x5352_0100 and ``FORMAT_ERROR`` was read-only:
 a write completed with ERROR and had no effect, and the flag was cleared only

@@ -157,6 +157,110 @@ On the released RTL every run of the patched bench fails, because each
 checks the ID at power-up. With only the ID changed, ``ahb_config`` and the
 two new runs fail.
 
+Metal-only ECO 2
+================
+
+The bench, coverage and mutants of release 1.3 run on a copy with both
+patches, ``eco/format_error_w1c.patch`` and then ``eco/ring_status_flag.patch``.
+Every run of the release 1.2 bench is kept, and only the expectations that the
+change moves were changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File and place
+     - Change
+     - Reason
+   * - ``sre_ref_model.sv``, ``ID_VALUE``
+     - 0x5352_0102 to 0x5352_0103
+     - the ID of release 1.3
+   * - ``harbory_sre_tb.sv``, ``ahb_checked``
+     - bit 27 of every ``RING_STATUS[p]`` read with OKAY is held to port p's
+       must bit, taken before the batch and dropped by a clear of that port
+       earlier in it, and to its may bit, taken after the read; bits 31:28
+       must read 0
+     - the bit is port p's ``FORMAT_ERROR`` flag, which the model bounds in
+       the same way for a ``FORMAT_ERROR`` read
+   * - ``harbory_sre_tb.sv``, ``check_drained``
+     - the drained status holds bits 31:28 at 0 instead of 31:27
+     - a drained port keeps its flag, as in ``ring_format`` and
+       ``format_clear``
+   * - ``format_clear`` run
+     - its ID check reads 0x5352_0103
+     - the ID of release 1.3
+   * - ``unit/sre_regs_tb.sv``
+     - ``BLOCK_ID`` 0x5352_0103, and every ``RING_STATUS`` read expects bit 27
+       from the port's ``format_error`` input
+     - the unit's new read data
+
+Reads that compare a whole ``RING_STATUS`` word while the port's flag is clear
+by function (after a reset, or with no delta-0 record sent) are unchanged.
+
+New runs:
+
+* ``+test=ring_status_flag +seed=41``: each port in its own group. For each
+  port in turn, records without delta 0, then a delta-0 record, then a clear
+  of its bit with random upper bits. After each step the eight
+  ``RING_STATUS`` words are read and compared whole, so only that port's bit
+  27 may be set.
+* ``+test=ring_status_ports +seed=43``: all ports in one group. A random
+  pattern of flags, neither all clear nor all set, a clear of a random set of
+  ports, more flags from records sent after the clear's OKAY, then 0x55 and
+  0xAA. Each pattern is read port by port, in rising and falling order, and
+  ``FORMAT_ERROR`` is held to the same pattern.
+* ``+test=ring_status_in_flight +seed=47``: the group is stopped while the
+  rings fill, so an even port's delta-0 record sits in its skew buffer and an
+  odd port's waits in the ring behind a full skew buffer; the run checks both
+  from ``RING_STATUS``. A clear and a read of the port's ``RING_STATUS`` then
+  run back to back for each port, and the group replays. These reads are
+  judged by the must and may bits, and the run prints each port's flag before
+  the clear, after it and after the replay. On the patched RTL the even ports
+  read 1, 0, 0 and the odd ports 0, 0, 1, so both orders of parse and clear
+  occur. A clear behind every record and records sent after its OKAY end the
+  run with exact values.
+
+``tests/cases/ring_status_neighbour.patch`` is the fault for these runs. It
+makes bit 27 of ``RING_STATUS[p]`` show port p+1's flag, and port 7 show
+port 0's. The patched bench passes all seventeen runs without it and fails
+five with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Both patches
+     - With the fault
+   * - ``ring_format``
+     - pass
+     - fail, 2 errors
+   * - ``format_clear``
+     - pass
+     - fail, 6 errors
+   * - ``ring_status_flag``
+     - pass
+     - fail, stopped after 20 errors
+   * - ``ring_status_ports``
+     - pass
+     - fail, stopped after 20 errors
+   * - ``ring_status_in_flight``
+     - pass
+     - fail, 12 errors
+   * - the other twelve
+     - pass
+     - pass
+
+The first error of ``ring_status_flag`` is the drain after port 0's delta-0
+record (``RING_STATUS[0] 00018060, format error flag 0, expected 1``). The
+register port's unit bench also fails on the fault, at its first
+``RING_STATUS`` read whose neighbour holds a different flag.
+
+On the release 1.2 RTL every run of this bench fails, because each checks the
+ID at power-up.
+
+No run at the ports can show that bit 27 comes from the same core cycle as
+the pointers, because the bench knows the parse of a delta-0 record only to
+within the skew buffer's lead. A flag taken one cycle late would pass.
+
 Mutants
 =======
 
