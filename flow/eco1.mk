@@ -74,12 +74,20 @@ $(ECO_DIR)/eco1.gds: $(ECO_DIR)/eco1.def flow/gds.py
 
 # BENCHES OF THE PATCHED COPY
 # Every run of the patched top-level bench, the released runs and the new directed ones, and the unit benches, one of
-# which drives the clear in the parse cycle of a delta-0 record.
-.PHONY: eco1_unit
+# which drives the clear in the parse cycle of a delta-0 record. Each reads the whole copy and the kit's cell models.
+.PHONY: eco1_unit run_eco1_bench run_eco1_unit
+ECO_BENCH_FILES = $(shell find $(ECO_SRC) -type f) $(RVT_MODELS) flow/eco1.mk
+
 eco1_bench: $(ECO_SRC)/design.json
+	$(call recorded_check,eco1_bench,$(ECO_DIR),$(ECO_BENCH_FILES),,VERILATOR_VERSION)
+
+run_eco1_bench:
 	BENCH_BUILD=$(CURDIR)/$(ECO_DIR)/bench bash $(ECO_SRC)/tb/run_bench.sh
 
 eco1_unit: $(ECO_SRC)/design.json
+	$(call recorded_check,eco1_unit,$(ECO_DIR),$(ECO_BENCH_FILES),,VERILATOR_VERSION)
+
+run_eco1_unit:
 	UNIT_BUILD=$(CURDIR)/$(ECO_DIR)/unit bash $(ECO_SRC)/tb/unit/run_unit.sh
 
 # OWN CHECKS ON THE ECO LAYOUT
@@ -88,7 +96,7 @@ eco1_unit: $(ECO_SRC)/design.json
 # check runs the patched RTL.
 ECO_CHECKS := clock_report vt_share utilization bank_report
 
-.PHONY: eco1_checks eco1_views eco1_same_abstract
+.PHONY: eco1_checks eco1_views eco1_same_abstract run_eco1_same_abstract
 eco1_checks:
 	@ln -sfn $(CURDIR)/$(FLOW_DIR)/floorplan.def $(ECO_DIR)/floorplan.def
 	@status=0; \
@@ -116,9 +124,14 @@ eco1_views_commit:
 	$(MAKE) --no-print-directory views_commit $(ECO_VIEW_SETTINGS)
 
 # The ECO changes no pin and no outline, so its abstract and pin order equal the released grade's.
+ECO_ABSTRACT_DIRS := $(if $(GRADE),views/$(GRADE),views) $(if $(GRADE),views/$(GRADE)/eco1,views/eco1)
+
 eco1_same_abstract:
-	$(MAKE) --no-print-directory check_same_abstract \
-	  SAME_ABSTRACT_DIRS="$(if $(GRADE),views/$(GRADE),views) $(if $(GRADE),views/$(GRADE)/eco1,views/eco1)"
+	$(call recorded_check,eco1_same_abstract,$(ECO_DIR),$(foreach folder,$(ECO_ABSTRACT_DIRS),\
+	  $(folder)/harbory_sre.lef $(folder)/pin_order.csv) flow/views.mk flow/eco1.mk,,)
+
+run_eco1_same_abstract:
+	$(MAKE) --no-print-directory check_same_abstract SAME_ABSTRACT_DIRS="$(ECO_ABSTRACT_DIRS)"
 
 # PICTURE OF THE ECO LAYOUT
 # The patch cells and their wires in red, the spare cells in cyan.

@@ -44,6 +44,62 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# CHECK RECORDS
+# A check that passes leaves a record in records/ of the folder that it writes: a key, which holds the hashes of the
+# files that it read, the make variables that select them and its tools' versions, and the lines that it printed. While
+# the key holds, the check is not run again, and make prints those lines instead. A check that fails, or whose key
+# cannot be made because a file or tool is missing, fails and leaves no record, so it runs again the next time.
+# CHECKS_FORCE=1 runs every check. A release run takes the records as they stand, since a record holds only for the
+# same files, settings and tool versions, and the sign-off command itself always runs whole.
+CHECKS_FORCE ?=
+
+# $(call recorded_check,NAME,FOLDER,FILES,VARIABLES,VERSIONS) makes run_NAME, the check itself, unless
+# FOLDER/records holds a pass of NAME under the same key. VARIABLES names make variables, and VERSIONS names variables
+# that hold a tool's version query.
+define recorded_check
+	@record=$(2)/records/$(1); mkdir -p $(2)/records; \
+	{ sha256sum $(sort $(3)) < /dev/null && \
+	  printf 'variable %s\n' $(foreach variable,$(4),'$(subst ','\'',$(variable)=$($(variable)))') && \
+	  $(foreach version,$(5),text=$$($(or $($(version)),false) 2>&1) && echo version $(version) $$text &&) true; \
+	} > $$record.key.new || { \
+	  echo "FAIL $(1): a file or tool that it reads is missing"; \
+	  rm -f $$record.key.new $$record.key $$record.summary; \
+	  exit 1; \
+	}; \
+	if [ -z "$(CHECKS_FORCE)" ] && [ -f $$record.summary ] && cmp -s $$record.key.new $$record.key; then \
+	  rm $$record.key.new; \
+	  echo "$(1): inputs unchanged since its pass of $$(date -r $$record.summary '+%F %H:%M'), not run again"; \
+	  cat $$record.summary; \
+	  exit 0; \
+	fi; \
+	if [ -z "$(CHECKS_FORCE)" ] && [ -f $$record.summary ]; then \
+	  echo "$(1): run again, changed since its last pass:" \
+	    $$({ sort -u $$record.key; sort -u $$record.key.new; } | sort | uniq -u | awk '{ print $$2 }' | sort -u); \
+	fi; \
+	rm -f $$record.key $$record.summary; \
+	{ $(MAKE) --no-print-directory run_$(1) 2>&1; echo $$? > $$record.status; } | tee $$record.summary.new; \
+	if [ "$$(cat $$record.status)" = 0 ]; then \
+	  mv $$record.key.new $$record.key; mv $$record.summary.new $$record.summary; rm $$record.status; exit 0; \
+	fi; \
+	rm -f $$record.key.new $$record.summary.new $$record.status; \
+	exit 1
+endef
+
+# Version queries of the open tools
+OPENROAD_VERSION = $(OPENROAD) -version
+STA_VERSION = $(STA) -version
+PYTHON_VERSION = $(PYTHON_EXE) --version
+VERILATOR_VERSION = verilator --version
+
+# Read by every layout and view check
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_FILES = $(sort $(wildcard $(KIT_DIR)/lef/*.lef $(KIT_DIR)/lib/NLDM/*.lib*)) $(KIT_DIR)/rcx_patterns.rules \
+  $(KIT_DIR)/setRC.tcl
+CHECK_FILES = flow/config.tcl $(GRADE_SCRIPTS) $(KIT_FILES)
+CHECK_VARIABLES := GRADE CORE_PERIOD
+# The constraints source the sign-off command's own helpers.
+CONSTRAINT_FILES := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
+
 # Runs one layout stage with its log, and shows the end of the log if it fails.
 define layout_stage
 	@mkdir -p $(FLOW_DIR)
@@ -179,10 +235,15 @@ $(FLOW_DIR)/floorplan.png: $(FLOW_DIR)/$(SIGNED_LAYOUT).def flow/floorplan_pictu
 # LAYOUT CHECKS
 # Each judges the signed-off layout unless told another, and fails when its target is missed or an input is missing.
 LAYOUT_DEF ?= $(FLOW_DIR)/$(SIGNED_LAYOUT).def
+LAYOUT_CHECK_FILES = flow/flow.mk $(CHECK_FILES) $(LAYOUT_DEF)
 
-.PHONY: clock_report vt_share utilization bank_report
-# Both corners run side by side, and each must end its own report with a pass.
+.PHONY: clock_report vt_share utilization bank_report run_clock_report run_vt_share run_utilization run_bank_report
 clock_report: scripts/clock_report.tcl
+	$(call recorded_check,clock_report,$(FLOW_DIR),$^ flow/common.tcl $(CONSTRAINT_FILES) $(LAYOUT_CHECK_FILES),\
+	  $(CHECK_VARIABLES),OPENROAD_VERSION)
+
+# Both corners run side by side, and each must end its own report with a pass.
+run_clock_report:
 	@for corner in slow fast; do \
 	  rm -f $(FLOW_DIR)/clock_report.$$corner.rpt; \
 	  CHECK_DEF=$(LAYOUT_DEF) CHECK_CORNER=$$corner CHECK_REPORT=$(FLOW_DIR)/clock_report.$$corner.rpt \
@@ -196,15 +257,26 @@ clock_report: scripts/clock_report.tcl
 	done; exit $$status
 
 vt_share: scripts/vt_share.tcl
+	$(call recorded_check,vt_share,$(FLOW_DIR),$^ $(LAYOUT_CHECK_FILES),$(CHECK_VARIABLES),OPENROAD_VERSION)
+
+run_vt_share:
 	@CHECK_DEF=$(LAYOUT_DEF) $(OPENROAD) -exit scripts/vt_share.tcl > $(FLOW_DIR)/vt_share.log 2>&1; \
 	  status=$$?; grep -E '^(L |R |SL |FAIL|vt_share)' $(FLOW_DIR)/vt_share.log; exit $$status
 
 utilization: scripts/utilization.tcl
+	$(call recorded_check,utilization,$(FLOW_DIR),$^ $(FLOW_DIR)/floorplan.def $(LAYOUT_CHECK_FILES),$(CHECK_VARIABLES),\
+	  OPENROAD_VERSION)
+
+run_utilization:
 	@START_DEF=$(FLOW_DIR)/floorplan.def FINAL_DEF=$(LAYOUT_DEF) $(OPENROAD) -exit scripts/utilization.tcl \
 	  > $(FLOW_DIR)/utilization.log 2>&1; status=$$?; grep -E '^(start|final|FAIL|utilization)' $(FLOW_DIR)/utilization.log; \
 	  exit $$status
 
 bank_report: scripts/bank_report.tcl
+	$(call recorded_check,bank_report,$(FLOW_DIR),$^ flow/common.tcl $(CONSTRAINT_FILES) $(LAYOUT_CHECK_FILES),\
+	  $(CHECK_VARIABLES),OPENROAD_VERSION)
+
+run_bank_report:
 	@CHECK_DEF=$(LAYOUT_DEF) CHECK_REPORT=$(FLOW_DIR)/bank_report.rst $(OPENROAD) -exit scripts/bank_report.tcl \
 	  > $(FLOW_DIR)/bank_report.log 2>&1; status=$$?; awk '/^====/ { table = 1 } table || /^FAIL/' $(FLOW_DIR)/bank_report.log; \
 	  exit $$status
