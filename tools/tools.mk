@@ -19,4 +19,11 @@ LAYOUT_TIMING_SETUP ?= tools/layout_timing.tcl
 SIMULATOR ?= poppy
 EQUIVALENCE ?= eqcheck
 
+# VERSIONS
+# Each tool's own report of its version, which keys the records of the checks that it runs.
+SYNTHESIS_VERSION = $(SYNTHESIS) --version
+LAYOUT_VERSION = $(LAYOUT) -version
+SIMULATOR_VERSION = $(SIMULATOR) --version
+EQUIVALENCE_VERSION = $(EQUIVALENCE) --version
+
 endif

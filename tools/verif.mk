@@ -22,9 +22,27 @@ equivalence: $(FLOW_DIR)/global_place.def
 	tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(EQCHECK_DIR)
 
 # The ECO layout's netlist against the patched RTL of its copy.
-.PHONY: eco1_equivalence
+.PHONY: eco1_equivalence run_eco1_equivalence
+EQUIVALENCE_FILES := tools/eqcheck/run.sh tools/eqcheck/harbory_sre.yaml tools/eqcheck/stages.tcl tools/verif.mk \
+  tools/tools.mk
+
 eco1_equivalence:
+	$(call recorded_check,eco1_equivalence,$(ECO_DIR),$(ECO_DIR)/eco1.v $(ECO_SRC)/design.json \
+	  $(wildcard $(ECO_SRC)/rtl/*.sv) $(EQUIVALENCE_FILES) $(CHECK_FILES),EQCHECK_BUDGET,\
+	  SYNTHESIS_VERSION EQUIVALENCE_VERSION)
+
+run_eco1_equivalence:
 	tools/eqcheck/run.sh $(ECO_DIR)/eco1.v $(EQCHECK_DIR)_eco1 $(ECO_SRC)/rtl
+
+# The ECO 2 layout's netlist against the RTL with both patches.
+.PHONY: eco2_equivalence run_eco2_equivalence
+eco2_equivalence:
+	$(call recorded_check,eco2_equivalence,$(ECO2_DIR),$(ECO2_DIR)/eco2.v $(ECO2_SRC)/design.json \
+	  $(wildcard $(ECO2_SRC)/rtl/*.sv) $(EQUIVALENCE_FILES) $(CHECK_FILES),EQCHECK_BUDGET,\
+	  SYNTHESIS_VERSION EQUIVALENCE_VERSION)
+
+run_eco2_equivalence:
+	tools/eqcheck/run.sh $(ECO2_DIR)/eco2.v $(EQCHECK_DIR)_eco2 $(ECO2_SRC)/rtl
 
 # The decompressor with a surviving mutant of the sign-off draw, against the RTL
 # (MUTANT_ITERATION=20 gives a real change, which the job has to find).
