@@ -7,22 +7,28 @@ include tools/verif.mk
 include models/model.mk
 include flow/views.mk
 include flow/eco1.mk
+include flow/eco2.mk
 include scripts/ci.mk
 
 # SIGN-OFF
 # The whole flow to GDS with its ECO stage, the project's own checks, the
 # hand-off views of that layout, then the sign-off command, which holds the
 # committed views to the rebuilt ones. Every check runs even when an earlier
-# one fails. The scan shift runs on the netlist of that layout.
+# one fails, but a check whose inputs are those of its last pass shows that
+# pass instead (CHECK RECORDS in flow/flow.mk). The scan shift runs on the
+# netlist of that layout.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and SIGNOFF_ARGS=--release
 # applies the release bars; the sign-off command takes one or the other.
+# CHECKS_FORCE=1 runs every own check again.
 # GRADE=g1250 does all of it for the 1.25 GHz grade, in build/g1250.
 # The functional ECO then follows on that layout: the patched copy's synthesis,
 # the ECO stage, its own checks, benches, equivalence proof and views, and its
 # own sign-off configuration.
-# SIGNOFF_LEVELS=released or eco1 runs one of the two alone.
-SIGNOFF_LEVELS ?= released eco1
+# The metal-only ECO 2 follows on the ECO 1 layout in the same way.
+# SIGNOFF_LEVELS=released, eco1 or eco2 runs one level alone.
+SIGNOFF_LEVELS ?= released eco1 eco2
 ECO_SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME)_eco1.toml
+ECO2_SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME)_eco2.toml
 OWN_CHECKS := clock_report vt_share utilization bank_report scan_shift xcheck
 VIEW_CHECKS := views check_lef check_sdc check_models
 SIGNOFF_ARGS ?=
@@ -45,5 +51,12 @@ signoff:
 	  $(MAKE) eco1_views || status=1; \
 	  $(MAKE) eco1_same_abstract || status=1; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	fi; \
+	if echo "$(SIGNOFF_LEVELS)" | grep -qw eco2; then \
+	  $(MAKE) eco2 && $(MAKE) eco2_checks || status=1; \
+	  for check in eco2_bench eco2_unit eco2_equivalence eco2_masks eco2_picture; do $(MAKE) $$check || status=1; done; \
+	  $(MAKE) eco2_views || status=1; \
+	  $(MAKE) eco2_same_abstract || status=1; \
+	  signoff run $(ECO2_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	fi; \
 	exit $$status

@@ -76,17 +76,25 @@ $(ECO2_DIR)/eco2.gds: $(ECO2_DIR)/eco2.def flow/gds.py
 # BENCHES OF THE DOUBLY PATCHED COPY
 # Every run of the release 1.2 bench with the expectations that move, the new directed runs of the flag, and the unit
 # benches.
-.PHONY: eco2_bench eco2_unit
+.PHONY: eco2_bench eco2_unit run_eco2_bench run_eco2_unit
+ECO2_BENCH_FILES = $(shell find $(ECO2_SRC) -type f) $(RVT_MODELS) flow/eco2.mk
+
 eco2_bench: $(ECO2_SRC)/design.json
+	$(call recorded_check,eco2_bench,$(ECO2_DIR),$(ECO2_BENCH_FILES),,VERILATOR_VERSION)
+
+run_eco2_bench:
 	BENCH_BUILD=$(CURDIR)/$(ECO2_DIR)/bench bash $(ECO2_SRC)/tb/run_bench.sh
 
 eco2_unit: $(ECO2_SRC)/design.json
+	$(call recorded_check,eco2_unit,$(ECO2_DIR),$(ECO2_BENCH_FILES),,VERILATOR_VERSION)
+
+run_eco2_unit:
 	UNIT_BUILD=$(CURDIR)/$(ECO2_DIR)/unit bash $(ECO2_SRC)/tb/unit/run_unit.sh
 
 # OWN CHECKS ON THE ECO 2 LAYOUT
 # As for ECO 1: the layout checks judge the ECO 2 layout, utilization counts from the grade's floorplan, the scan shift
 # runs the released chains on the ECO 2 netlist, and the four-state check runs the doubly patched RTL.
-.PHONY: eco2_checks eco2_views eco2_views_commit eco2_same_abstract
+.PHONY: eco2_checks eco2_views eco2_views_commit eco2_same_abstract run_eco2_same_abstract
 eco2_checks:
 	@ln -sfn $(CURDIR)/$(FLOW_DIR)/floorplan.def $(ECO2_DIR)/floorplan.def
 	@status=0; \
@@ -113,9 +121,14 @@ eco2_views_commit:
 	$(MAKE) --no-print-directory views_commit $(ECO2_VIEW_SETTINGS)
 
 # Only wires change, so the abstract and pin order equal the released grade's.
+ECO2_ABSTRACT_DIRS := $(if $(GRADE),views/$(GRADE),views) $(if $(GRADE),views/$(GRADE)/eco2,views/eco2)
+
 eco2_same_abstract:
-	$(MAKE) --no-print-directory check_same_abstract \
-	  SAME_ABSTRACT_DIRS="$(if $(GRADE),views/$(GRADE),views) $(if $(GRADE),views/$(GRADE)/eco2,views/eco2)"
+	$(call recorded_check,eco2_same_abstract,$(ECO2_DIR),$(foreach folder,$(ECO2_ABSTRACT_DIRS),\
+	  $(folder)/harbory_sre.lef $(folder)/pin_order.csv) flow/views.mk flow/eco2.mk,,)
+
+run_eco2_same_abstract:
+	$(MAKE) --no-print-directory check_same_abstract SAME_ABSTRACT_DIRS="$(ECO2_ABSTRACT_DIRS)"
 
 # MASKS AND PICTURE
 # The metal and via layers whose wires differ from the ECO 1 layout's, and the layout with the used spares and their

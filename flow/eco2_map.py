@@ -166,7 +166,14 @@ def main():
                       if place(net) is not None and start.support_of.get(net) == support]
         if not candidates:
             return None
-        chosen = min(candidates, key=lambda net: abs(place(net)[0] - near[0]) + abs(place(net)[1] - near[1]))
+
+        # A register's own output counts double: its single drive would carry the new wire's slew, and its other
+        # loads would see it.
+        def cost(net):
+            distance = abs(place(net)[0] - near[0]) + abs(place(net)[1] - near[1])
+            return distance * (2 if start.kind(start.driver[net][0]) == "register" else 1)
+
+        chosen = min(candidates, key=cost)
         taps.append((chosen, meaning))
         return chosen
 
@@ -365,6 +372,28 @@ def main():
                      f"{len(tapped)} tapped, {len(changed) - len(new_nets) - len(tie_nets) - len(tapped)} "
                      f"start nets rewired)\n")
         handle.write(f"Spare cells used: {len(used)}\n")
+
+        # Every cluster, not only those that the mapping may draw on.
+        handle.write("\nSpares by cluster, used and left\n")
+        everything = defaultdict(lambda: defaultdict(int))
+        for name, (master, pins) in start.instances.items():
+            if name.startswith("spare_"):
+                parts = name.split("_")
+                cluster = parts[2] if parts[1] == "tie" else parts[1]
+                kind = master.split("_")[0]
+                everything[cluster][kind] += 1
+        taken = defaultdict(lambda: defaultdict(int))
+        for name in used:
+            taken[spares[name][0]][start.instances[name][0].split("_")[0]] += 1
+        kinds = sorted({kind for counts in everything.values() for kind in counts})
+        handle.write(f"  {'cluster':<10}" + "".join(f"{kind:>13}" for kind in kinds) + f"{'used':>7}{'left':>7}\n")
+        for cluster in sorted(everything):
+            cells = "".join(f"{taken[cluster][kind]:>6} of {everything[cluster][kind]:<3}" for kind in kinds)
+            count = sum(everything[cluster].values())
+            handle.write(f"  {cluster:<10}{cells}{sum(taken[cluster].values()):>7}"
+                         f"{count - sum(taken[cluster].values()):>7}\n")
+        total = sum(sum(counts.values()) for counts in everything.values())
+        handle.write(f"  {len(used)} used, {total - len(used)} left of {total} spare and tie cells\n")
     print(f"eco2_map: {len(used)} spare cells, {len(tapped)} tapped nets, {len(changed)} nets whose pins change")
 
 
