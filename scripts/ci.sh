@@ -90,6 +90,13 @@ step signoff_bench_eco1 signoff run signoff/harbory_sre_eco1.toml -j 8 --only lo
 step eco1_bench make eco1_bench
 step eco1_unit make eco1_unit
 
+# METAL-ONLY ECO 2: BENCHES OF THE DOUBLY PATCHED COPY
+step eco2_src make eco2_src
+step signoff_bench_eco2 signoff run signoff/harbory_sre_eco2.toml -j 8 --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_eco2
+step eco2_bench make eco2_bench
+step eco2_unit make eco2_unit
+
 echo
 echo "== summary"
 printf '%s\n' "${summary[@]}"
