@@ -347,3 +347,74 @@ run records, and the sign-off command's rules for an ECO.
 
 The reviewer also corrected two figures of the plan: the clear's longest
 wire is about 300 um, and its logic and wire get about 560 ps at 800 ps.
+
+Review of metal-only ECO 2
+==========================
+
+The plan for ECO 2 (``plan.rst``, section "Metal-only ECO 2") was reviewed by
+a reviewer who had no part in it and read the requirements, the plan, the
+RTL, the constraints, the synthesis settings, the ECO 1 records and the spare
+list. All five findings were taken. Findings 19 to 21 hold only where a spare
+flop stands in for a register, which the fix to finding 18 leaves as the
+exception; in both grades no spare flop was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The plan took ``u_cdc.core_resp_rdata[27]`` and
+       ``u_regs.core_rdata[27]`` to be missing and put spare flops in their
+       place. Synthesis keeps every register, so both are in the netlist as
+       scan flops loading 0. The real register would stay beside a spare
+       that loads the flag, and the first ``RING_STATUS`` read with a flag
+       set fails the equivalence proof.
+     - high
+     - The spare gates drive the D input of the existing
+       ``core_resp_rdata[27]``, and the fabric side is left alone where
+       ``core_rdata[27]`` and its path to ``hrdata[27]`` are there. The
+       first step states, for each register, whether it is there, its D
+       driver and its load enable.
+     - The first step's findings of both grades (``runs/eco2.rst``), the
+       equivalence proof and sign-off's ``equiv`` and ``rtl`` on each ECO 2
+       netlist
+   * - 19
+     - A spare ``DFFHQNx1`` storing the bit inverted holds the complement of
+       the register that it stands for, and equivalence holds registers to
+       the same polarity.
+     - medium
+     - A spare flop stores the true value, and QN serves the complement.
+     - Not exercised: no spare flop is used. The equivalence proof and
+       sign-off's ``equiv`` would judge one.
+   * - 20
+     - A spare ``hclk`` flop under the response crossing's bound loses its
+       hold check to ``hrdata``, and sign-off requires that a clocked port
+       keeps its hold check.
+     - medium
+     - Only a ``core_clk`` launch joins the response bound.
+     - Sign-off's ``constrained`` and ``crossings`` checks and
+       ``make check_sdc`` on both ECO 2 configurations, with the
+       constraints as released, since no flop was added
+   * - 21
+     - A plain spare flop has no scan multiplexer, so in ``shift`` its
+       crossings stay live while the qualifying synchronizer shifts.
+     - medium
+     - A spare flop used for a register gets its own crossing entries for
+       ``shift``. The existing register avoids it.
+     - Sign-off's ``crossings`` check in both modes on each ECO 2 layout,
+       with the crossing list as released
+   * - 22
+     - The function table said that a clear shows in bit 27 of every later
+       read. A delta-0 record parsed in the clear's cycle, or already in the
+       skew buffer, sets the flag again, so a directed test written from
+       that row fails at random.
+     - low
+     - The row states the set-wins and in-flight cases as for
+       ``FORMAT_ERROR``.
+     - The directed clear-then-read run with a delta-0 record held in the
+       skew buffer, checked with the model's must and may bits

@@ -303,6 +303,33 @@ integration:
   the ECO build folder (``spares.rpt``). The 44 spare flops are sinks of the
   clock tree, and the insertion and skew above were measured with them.
 
+Release 1.3: metal-only ECO 2
+=============================
+
+From release 1.3 each grade's layout is its ECO 1 layout with 21 spare cells
+of the register-port cluster rewired. Every cell, fill and tie cells
+included, is the one of release 1.2, in the same place. For chip integration:
+
+* Bit 27 of ``RING_STATUS[p]`` (0x1C0 + 4p) is port p's format error flag,
+  from the same core cycle as the pointers, and bits 31:28 read 0. In
+  release 1.2 bits 31:27 read 0. ``FORMAT_ERROR`` is unchanged
+  (``interface.rst``, Format error flag).
+* ``ID`` (0x000) reads 0x5352_0103.
+* The abstract, the pin order, the die, the pins, the macro places, the cells
+  and the clock tree are unchanged. ``make eco2_same_abstract``
+  (``GRADE=g1250`` for the fast grade) compares each ECO 2 LEF and pin order
+  with its grade's released ones.
+* The timing models are new, written from each ECO 2 layout:
+  ``views/eco2/`` (1.125 GHz, ``eco2.def`` ``a60ba6f176c2``) and
+  ``views/g1250/eco2/`` (1.25 GHz, ``f3f6453a326f``). The flag's path is
+  internal. At the ports only ``hrdata[0]`` changes: its output buffer is now
+  driven by a spare NAND2 about 60 um away, in place of an inverter beside it
+  (``runs/eco2.rst``, Ports and views).
+* The masks that change are M1 to M7 and V1 to V6 in both grades. V7, M8, V8
+  and M9 and every base layer are as in release 1.2.
+* 595 spare cells are left for a later change, 27 of them in the register
+  port's cluster (``runs/eco2.rst``, Spares).
+
 Trace DMA
 =========
 

@@ -823,6 +823,134 @@ plain flop, never a scan flop, with D tied low and its clock on a leaf net of
 its cluster's ungated tree, so that the timer and the clock report see a
 clocked register. The spare flops are the only sinks that the tree gains.
 
+Metal-only ECO 2 (release 1.3)
+==============================
+
+Release 1.3 puts port p's format error flag into bit 27 of ``RING_STATUS[p]``,
+from the same core cycle as the pointers, and ``ID`` reads 0x5352_0103.
+doc/interface.rst gives the registers. The change is made on each grade's ECO 1
+layout in the metal layers alone: every cell stays as it is and where it is,
+fill and tie cells included, and only wires and vias change. make still
+rebuilds the four layouts of release 1.2 bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz
+     - 1.25 GHz
+   * - Sign-off configuration
+     - ``harbory_sre_eco2``
+     - ``harbory_sre_g1250_eco2``
+   * - Start layout
+     - ``build/eco1/eco1.def``
+     - ``build/g1250/eco1/eco1.def``
+   * - Build folder
+     - ``build/eco2``
+     - ``build/g1250/eco2``
+   * - RTL and testbench change
+     - ``eco/ring_status_flag.patch``, applied after
+       ``eco/format_error_w1c.patch`` to a copy in the build folder
+     - the same
+
+The registers that the change needs
+-----------------------------------
+
+Synthesis keeps every register under its RTL name and value, so both
+response registers of bit 27 are in each ECO 1 netlist as scan flops:
+``u_cdc.core_resp_rdata[27]`` on ``core_clk``, which loads 0, and
+``u_regs.core_rdata[27]`` on ``hclk``, which loads the former. Neither has a
+clock gate. The core register's D input is an AND of its own output and the
+hold term (``core_req_seen`` equal to ``core_ack_toggle``), which is the load
+enable's complement, and ``hrdata[27]`` already reads ``core_rdata[27]`` in
+the DONE phase. The fabric side of bit 27 therefore needs nothing, and no
+spare flop is used. ``flow/eco2_map.py`` checks these facts on each grade's
+netlist before it maps anything, and fails if one of them does not hold.
+
+Mapping onto the spares
+-----------------------
+
+The change has two endpoints: the D input of ``core_resp_rdata[27]`` and the
+output ``hrdata[0]``. The mapping taps nets that the layout already has,
+found by simulating the layout's netlist and the synthesis of the doubly
+patched RTL from the same register values. A tapped net must have the
+function that the mapping needs and depend on no register beyond those of
+that function, so that no unrelated logic joins the new path. The RING_STATUS
+decode of each port already exists as a negated select (an OR2 of the
+address decode), and each port's flag reaches the register port for the
+``FORMAT_ERROR`` read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Inputs
+   * - Term of port p (eight)
+     - NOR2
+     - not (RING_STATUS decode and port p), not ``format_error[p]``
+   * - OR of the eight terms
+     - four NOR2 (AOI21 with A1 and A2 joined), two NAND2, one NOR2
+     - the terms
+   * - New D of ``core_resp_rdata[27]``
+     - INV and OAI21
+     - the hold term, the OR's complement, the old D input
+   * - ``hrdata[0]`` with the ID
+     - XOR2, INV, two NAND2
+     - ``access_word`` bits, not DONE, the complement of the old value
+
+The ID shows in the fabric phases when ``access_word[1:0]`` is 0 or 3, which
+are the two default cases of the read multiplexer, so the ID term is not DONE
+and the two word bits equal. The old ``hrdata[0]`` value reached the output
+buffer through an inverter, whose input is the complement that the last
+NAND2 needs. The NAND2 takes over the buffer's net, and the inverter stays in
+place with no load. The new D is ``old D or (enable and M)``, which keeps the
+register's own hold path. 21 spares are used in each grade, all from the
+register-port cluster, whose eight NOR2 and six AOI21 just cover the 14 NOR
+functions. The mapping is proved on the two patched cones against the new
+synthesis before the patch is written, and the equivalence proof of the
+whole ECO 2 netlist follows the stage.
+
+The ECO 2 stage
+---------------
+
+``flow/eco2.tcl`` reads the ECO 1 layout with every cell locked, frees each
+used spare and tie net from dont_touch for its edit and holds it again, moves
+only pins between nets, checks that no cell, master or place changed,
+destroys the wires of every net whose pins changed, and routes those nets
+incrementally. Fill is not removed. The stage extracts with the fitted
+extraction in both grades and reports each port's flag path, ``hrdata[0]``
+and ``hrdata[27]`` at SS and FF.
+
+Budget of the flag path
+-----------------------
+
+The flag path starts at a port slice's ``format_error`` flop, as far as port 7
+in the south-east, and ends at ``core_resp_rdata[27]`` on the west edge. The
+address of the select comes from the held fabric command fields, which the
+crossing bound already limits to one core period. Both get the budget of
+every register-to-register stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the cycle
+     - 889 ps
+     - 800 ps
+   * - Clock to output of the start flop, derated
+     - about 100 ps
+     - about 100 ps
+   * - Setup of the response flop and uncertainty
+     - about 35 + 25 ps
+     - about 35 + 25 ps
+   * - Existing decode or flag wire, five spare gate levels and their wire
+     - about 650 ps
+     - about 560 ps
+
+The spare gates are x1 and x2 RVT cells, which cannot be resized here. A
+miss would be mended by a spare buffer or inverter pair, a spare of another
+drive, or the route.
+
 Protocol models
 ===============
 
