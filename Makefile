@@ -4,6 +4,7 @@ include flow/flow.mk
 include tb/bench.mk
 include tb/verif.mk
 include tools/verif.mk
+include flow/checks.mk
 include models/model.mk
 include flow/views.mk
 include flow/eco1.mk
@@ -29,7 +30,7 @@ include scripts/ci.mk
 SIGNOFF_LEVELS ?= released eco1 eco2
 ECO_SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME)_eco1.toml
 ECO2_SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME)_eco2.toml
-OWN_CHECKS := clock_report vt_share utilization bank_report scan_shift xcheck
+OWN_CHECKS := clock_report vt_share utilization bank_report scan_shift_check xcheck_check
 VIEW_CHECKS := views check_lef check_sdc check_models
 SIGNOFF_ARGS ?=
 # The simulations of a speed grade keep their own folder.

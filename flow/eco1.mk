@@ -103,8 +103,8 @@ eco1_checks:
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check FLOW_DIR=$(ECO_DIR) LAYOUT_DEF=$(ECO_DIR)/eco1.def || status=1; \
 	done; \
-	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ECO_DIR)/eco1.v VERIF_DIR=$(ECO_DIR)/verif || status=1; \
-	$(MAKE) --no-print-directory xcheck VERIF_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" VERIF_DIR=$(ECO_DIR)/verif \
+	$(MAKE) --no-print-directory scan_shift_check SCAN_NETLIST=$(ECO_DIR)/eco1.v VERIF_DIR=$(ECO_DIR)/verif || status=1; \
+	$(MAKE) --no-print-directory xcheck_check VERIF_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" VERIF_DIR=$(ECO_DIR)/verif \
 	  || status=1; \
 	exit $$status
 

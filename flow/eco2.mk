@@ -101,8 +101,8 @@ eco2_checks:
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check FLOW_DIR=$(ECO2_DIR) LAYOUT_DEF=$(ECO2_DIR)/eco2.def || status=1; \
 	done; \
-	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ECO2_DIR)/eco2.v VERIF_DIR=$(ECO2_DIR)/verif || status=1; \
-	$(MAKE) --no-print-directory xcheck VERIF_RTL="$(sort $(wildcard $(ECO2_SRC)/rtl/*.sv))" VERIF_DIR=$(ECO2_DIR)/verif \
+	$(MAKE) --no-print-directory scan_shift_check SCAN_NETLIST=$(ECO2_DIR)/eco2.v VERIF_DIR=$(ECO2_DIR)/verif || status=1; \
+	$(MAKE) --no-print-directory xcheck_check VERIF_RTL="$(sort $(wildcard $(ECO2_SRC)/rtl/*.sv))" VERIF_DIR=$(ECO2_DIR)/verif \
 	  || status=1; \
 	exit $$status
 
