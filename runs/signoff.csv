@@ -35,6 +35,24 @@ harbory_sre_eco1,setup_slack_ns,0.061781
 harbory_sre_eco1,synth_cells,61176
 harbory_sre_eco1,timed_endpoints,74085
 harbory_sre_eco1,wire_length_um,612717
+harbory_sre_eco2,bench_incompressible_vectors_per_cycle,0.7273
+harbory_sre_eco2,bench_read_latency_cycles,7
+harbory_sre_eco2,bench_read_latency_spread_cycles,0
+harbory_sre_eco2,bench_sustained_min_skew_entries,21
+harbory_sre_eco2,bench_sustained_vectors_per_cycle,1
+harbory_sre_eco2,cell_area_um2,12770.4
+harbory_sre_eco2,core_area_um2,45854.9
+harbory_sre_eco2,die_area_um2,47731.4
+harbory_sre_eco2,excepted_endpoints,5710
+harbory_sre_eco2,exceptions,18
+harbory_sre_eco2,hold_slack_ns,0.013925
+harbory_sre_eco2,max_delays_ns,11.333
+harbory_sre_eco2,period_ns,0.889
+harbory_sre_eco2,power_mw,76.0666
+harbory_sre_eco2,setup_slack_ns,0.061441
+harbory_sre_eco2,synth_cells,61119
+harbory_sre_eco2,timed_endpoints,74085
+harbory_sre_eco2,wire_length_um,613924
 harbory_sre_g1250,bench_incompressible_vectors_per_cycle,0.7273
 harbory_sre_g1250,bench_read_latency_cycles,7
 harbory_sre_g1250,bench_read_latency_spread_cycles,0
