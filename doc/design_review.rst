@@ -416,5 +416,6 @@ exception; in both grades no spare flop was needed.
      - low
      - The row states the set-wins and in-flight cases as for
        ``FORMAT_ERROR``.
-     - The directed clear-then-read run with a delta-0 record held in the
-       skew buffer, checked with the model's must and may bits
+     - ``+test=ring_status_in_flight``: a clear and a read of each port
+       while its delta-0 record sits in the skew buffer or the ring, checked
+       with the model's must and may bits

@@ -321,7 +321,7 @@ included, is the one of release 1.2, in the same place. For chip integration:
   with its grade's released ones.
 * The timing models are new, written from each ECO 2 layout:
   ``views/eco2/`` (1.125 GHz, ``eco2.def`` ``a60ba6f176c2``) and
-  ``views/g1250/eco2/`` (1.25 GHz, ``f3f6453a326f``). The flag's path is
+  ``views/g1250/eco2/`` (1.25 GHz, ``12a869620df7``). The flag's path is
   internal. At the ports only ``hrdata[0]`` changes: its output buffer is now
   driven by a spare NAND2 about 60 um away, in place of an inverter beside it
   (``runs/eco2.rst``, Ports and views).
