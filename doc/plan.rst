@@ -890,7 +890,8 @@ address decode), and each port's flag reaches the register port for the
      - NOR2
      - not (RING_STATUS decode and port p), not ``format_error[p]``
    * - OR of the eight terms
-     - four NOR2 (AOI21 with A1 and A2 joined), two NAND2, one NOR2
+     - five AOI21 with A1 and A2 joined, each a NOR2 (four pairs and the
+       last stage), two NAND2
      - the terms
    * - New D of ``core_resp_rdata[27]``
      - INV and OAI21
@@ -906,8 +907,8 @@ buffer through an inverter, whose input is the complement that the last
 NAND2 needs. The NAND2 takes over the buffer's net, and the inverter stays in
 place with no load. The new D is ``old D or (enable and M)``, which keeps the
 register's own hold path. 21 spares are used in each grade, all from the
-register-port cluster, whose eight NOR2 and six AOI21 just cover the 14 NOR
-functions. The mapping is proved on the two patched cones against the new
+register-port cluster, whose eight NOR2 and six AOI21 cover the 13 NOR
+functions with one AOI21 to spare. The mapping is proved on the two patched cones against the new
 synthesis before the patch is written, and the equivalence proof of the
 whole ECO 2 netlist follows the stage.
 
