@@ -63,7 +63,7 @@ of an inverter, which stays in place without a load (``_075487_`` at 1.125
 GHz, ``_082293_`` at 1.25 GHz). Both patched cones were proved equal to the new
 synthesis before the patch was written.
 
-.. list-table:: Spares used, both grades alike
+.. list-table:: Spares used, the same functions in both grades
    :header-rows: 1
 
    * - Cell
@@ -76,7 +76,7 @@ synthesis before the patch was written.
      - 5 of 6
      - four pair NORs and the NOR of the two halves
    * - NAND2x1, NAND2x2
-     - 1 of 4, 3 of 4
+     - 1 of 4, 3 of 4 (2 of 4 each at 1.25 GHz)
      - the halves of the OR, the ID term, the new ``hrdata[0]``
    * - INVx1, INVx2
      - 1 of 4, 1 of 4
