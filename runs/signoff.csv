@@ -89,3 +89,21 @@ harbory_sre_g1250_eco1,setup_slack_ns,0.031108
 harbory_sre_g1250_eco1,synth_cells,62638
 harbory_sre_g1250_eco1,timed_endpoints,74085
 harbory_sre_g1250_eco1,wire_length_um,618754
+harbory_sre_g1250_eco2,bench_incompressible_vectors_per_cycle,0.7273
+harbory_sre_g1250_eco2,bench_read_latency_cycles,7
+harbory_sre_g1250_eco2,bench_read_latency_spread_cycles,0
+harbory_sre_g1250_eco2,bench_sustained_min_skew_entries,21
+harbory_sre_g1250_eco2,bench_sustained_vectors_per_cycle,1
+harbory_sre_g1250_eco2,cell_area_um2,12813.8
+harbory_sre_g1250_eco2,core_area_um2,45854.9
+harbory_sre_g1250_eco2,die_area_um2,47731.4
+harbory_sre_g1250_eco2,excepted_endpoints,5710
+harbory_sre_g1250_eco2,exceptions,18
+harbory_sre_g1250_eco2,hold_slack_ns,0.014349
+harbory_sre_g1250_eco2,max_delays_ns,11.2
+harbory_sre_g1250_eco2,period_ns,0.8
+harbory_sre_g1250_eco2,power_mw,80.4444
+harbory_sre_g1250_eco2,setup_slack_ns,0.03121
+harbory_sre_g1250_eco2,synth_cells,62144
+harbory_sre_g1250_eco2,timed_endpoints,74085
+harbory_sre_g1250_eco2,wire_length_um,619854
