@@ -2,6 +2,108 @@
 Releases
 ========
 
+Release 1.3
+===========
+
+Release 1.3 is the first metal-only change of the
+block: bit 27 of ``RING_STATUS[p]`` carries port p's format error flag and
+``ID`` reads 0x5352_0103 (``interface.rst``). The change is made on each
+grade's ECO 1 layout from 21 spare cells of the register-port cluster, with
+every cell of the layout as it is and where it is. make rebuilds the four
+layouts of release 1.2 bit for bit (``5aaab2f43bf4``, ``3f5246e16ecd``,
+``16a43b735414``, ``95ef708c84dd``), and the ECO 2 stage then writes the ECO 2
+layouts, ``eco2.def`` ``a60ba6f176c2`` (1.125 GHz) and ``12a869620df7``
+(1.25 GHz), which are the product from this release. The change to RTL and
+testbench is ``eco/ring_status_flag.patch``, applied after
+``eco/format_error_w1c.patch`` to a copy in each ECO 2 build folder.
+
+A clean clone of commit ``742a6b4`` with ``build/`` empty rebuilt all six
+layouts to these hashes. The ECO 2 configurations were recorded by ``make
+signoff SIGNOFF_LEVELS=eco2 SIGNOFF_ARGS=--record`` for each grade
+(``runs/release13_signoff.rst``), whose figures stand in
+``runs/signoff.csv``. The release commit adds only those figures and the
+documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or bound
+     - 1.125 GHz ECO 2
+     - 1.25 GHz ECO 2
+   * - Core clock period
+     - 889 ps; 800 ps for the fast grade
+     - 889 ps
+     - 800 ps
+   * - Setup slack, worst of both modes (SS)
+     - 0 or more
+     - +61.4 ps
+     - +31.2 ps
+   * - Hold slack, worst of both modes (FF)
+     - 0 or more
+     - +13.9 ps
+     - +14.3 ps
+   * - The flag's worst path (SS, ECO 2 stage)
+     - 0 or more
+     - +173.1 ps
+     - +175.6 ps
+   * - Cells added, removed, resized, moved
+     - 0 each
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - 53 and 56 at most
+     - 53
+     - 56
+   * - Masks changed against release 1.2
+     -
+     - M1 to M7, V1 to V6
+     - M1 to M7, V1 to V6
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 3%
+     - 1.06%, 1.15%
+     - 0.84%, 1.23%
+   * - Power in the sustained workload (estimate)
+     -
+     - 76.1 mW
+     - 80.4 mW
+
+Changes from release 1.2:
+
+* Bit 27 of ``RING_STATUS[p]`` is port p's format error flag, from the same
+  core cycle as the other fields, and bits 31:28 read 0. ``ID`` reads
+  0x5352_0103. ``FORMAT_ERROR`` is unchanged.
+* The ECO 2 stage (``flow/eco2.mk``, ``flow/eco2_map.py``,
+  ``flow/eco2.tcl``): synthesis of the doubly patched copy, the first step's
+  findings on the two response registers, a mapping onto spare gates that
+  taps existing nets and is proved cone by cone, the rewiring of the spares
+  with every cell locked, and incremental routing of the 51 nets whose pins
+  change. ``flow/eco2_masks.py`` lists the layers whose wires changed.
+* The sign-off configurations ``harbory_sre_eco2`` and
+  ``harbory_sre_g1250_eco2``, each holding the ECO 2 layout to its grade's
+  ECO 1 layout with ``[frozen]`` (ports, pins, pin order, outline, clock
+  tree, base layers), with 0 cells added, removed, resized and moved and a
+  bound on rerouted nets as goals.
+* The bench of the doubly patched copy keeps every run of release 1.2,
+  changes the expectations of ``ID`` and of bit 27 of each ``RING_STATUS``
+  read, and adds three directed runs (``verification.rst``, Metal-only ECO
+  2). A fault in which a read takes the next port's flag is caught.
+* Views of each ECO 2 layout under ``views/eco2/`` and ``views/g1250/eco2/``;
+  the abstract and the pin order are the released ones.
+* The project's own checks and view checks are keyed on their inputs'
+  content, so ``make signoff`` shows a recorded pass for a check whose
+  files, settings and tool versions are unchanged (``CHECKS_FORCE=1`` runs
+  them all).
+
+Not covered in 1.3:
+
+* No run at the ports shows that bit 27 comes from the same core cycle as
+  the pointers.
+* No spare flop was needed, so the review's findings on spare flops were
+  not exercised.
+* SRAM views are typical only, so slack through the SRAMs, power and IR
+  drop are estimates, as before.
+
 Release 1.2
 ===========
 

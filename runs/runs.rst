@@ -310,3 +310,63 @@ beside this file.
      - 0
      - 25,850
      - ``release12_signoff.rst``
+   * - ECO 2, tap inside the clear logic, 1.125 GHz
+     - ECO 2 stage on ``16a43b735414``, first routed attempt
+     - ECO 2 stage, routed
+     - -91.4 (crossing bound)
+     -
+     - +14.4
+     -
+     - 0
+     - 26,123
+     - ``eco2.rst``
+   * - ECO 2, tap at a flag flop's output, 1.25 GHz
+     - ECO 2 stage on ``95ef708c84dd``, first routed attempt
+     - sign-off ``--only``, slew 325 ps against 320
+     - +30.9
+     - 0
+     - +13.6
+     -
+     - 0
+     - 26,167
+     - ``eco2.rst``
+   * - ECO 2 stage, 1.125 GHz
+     - ``a60ba6f176c2``
+     - ECO 2 stage, routed
+     - +58.7
+     - 0
+     - +14.4
+     -
+     - 0
+     - 26,123
+     - ``eco2.rst``
+   * - ECO 2 stage, 1.25 GHz
+     - ``12a869620df7``
+     - ECO 2 stage, routed
+     - +30.9
+     - 0
+     - +13.6
+     -
+     - 0
+     - 26,167
+     - ``eco2.rst``
+   * - ECO 2 sign-off, 1.125 GHz
+     - ``9f42c5f``, working build
+     - sign-off, PASS (recorded)
+     - +61.4
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 25,879
+     - ``release13_signoff.rst``
+   * - ECO 2 sign-off, 1.25 GHz
+     - ``1ca92a9``, working build
+     - sign-off, PASS (recorded)
+     - +31.2
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 25,922
+     - ``release13_signoff.rst``
