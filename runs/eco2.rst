@@ -163,6 +163,20 @@ runs recorded in ``runs/signoff.csv``.
      - +13.93
      - +14.35
      - +14.35
+   * - Power, sign-off (estimate)
+     - 76.06 mW
+     - 76.07 mW
+     - 80.44 mW
+     - 80.44 mW
+   * - Static drop ``VDD``, ``VSS``, sign-off (estimate)
+     - 1.06%, 1.15%
+     - 1.06%, 1.15%
+     - 0.84%, 1.23%
+     - 0.84%, 1.23%
+
+The rewired spares add no leakage, since every spare was already placed
+and powered, and the workload reads ``RING_STATUS`` too seldom for their
+switching to show: sign-off's power moves by 0.01 mW at most.
 
 The flag's paths, from each stage's extraction (``eco2.endpoints.rpt``),
 setup at SS and hold at FF, beside the clear's worst of ECO 1 (+106.7 ps at
