@@ -175,8 +175,8 @@ runs recorded in ``runs/signoff.csv``.
      - 0.84%, 1.23%
 
 The rewired spares add no leakage, since every spare was already placed
-and powered, and the workload reads ``RING_STATUS`` too seldom for their
-switching to show: sign-off's power moves by 0.01 mW at most.
+and powered in release 1.2. Sign-off's power in the sustained workload moves
+by 0.01 mW at most.
 
 The flag's paths, from each stage's extraction (``eco2.endpoints.rpt``),
 setup at SS and hold at FF, beside the clear's worst of ECO 1 (+106.7 ps at
