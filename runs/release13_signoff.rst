@@ -90,3 +90,44 @@ Frozen figures: ``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0,
 clock tree and base layers with 0 changes. Period 0.8 ns, worst setup
 +31.210 ps (SS), hold +14.349 ps (FF), power 80.44 mW, drop 0.84% (``VDD``)
 and 1.23% (``VSS``). Both faults were caught as at 1.125 GHz.
+
+Release bars on ``52a8cf5``
+---------------------------
+
+The clean clone of ``742a6b4`` was brought to the release commit and ran
+``make signoff SIGNOFF_LEVELS=eco2 SIGNOFF_ARGS=--release``, then the same
+with ``GRADE=g1250``. The layouts were found up to date. The project's own
+layout checks and the views, whose inputs were those of their passes in the
+same clone before the pull, showed those passes; the scan shift, the
+four-state check, the benches and unit benches ran again because their
+make files had changed, and the equivalence proof and the abstract
+comparison ran for the first time in that clone. Every one passed, and each sign-off run held its figures to the
+records above.
+
+1.125 GHz ECO 2::
+
+  PASS  lock         2 of 2 items passed, 2 s
+  PASS  rebuilt      7 of 7 items passed, 7 s
+  PASS  frozen       6 of 6 items passed, 420 s
+  PASS  slack        36 of 36 items passed, 450 s
+  PASS  ir           2 of 2 items passed, 2040 s
+  PASS  drc          3 of 3 items passed, 2112 s
+  PASS  mutants      2 of 2 items passed, 2154 s
+  PASS  goals        11 of 11 items passed, 0 s
+  PASS  faults       2 of 2 items passed, 166 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS harbory_sre_eco2: 32 passed; not applicable: antenna, levels
+
+1.25 GHz ECO 2::
+
+  PASS  lock         2 of 2 items passed, 2 s
+  PASS  rebuilt      7 of 7 items passed, 8 s
+  PASS  frozen       6 of 6 items passed, 441 s
+  PASS  slack        36 of 36 items passed, 543 s
+  PASS  ir           2 of 2 items passed, 2045 s
+  PASS  drc          3 of 3 items passed, 2229 s
+  PASS  mutants      2 of 2 items passed, 2263 s
+  PASS  goals        12 of 12 items passed, 0 s
+  PASS  faults       2 of 2 items passed, 186 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS harbory_sre_g1250_eco2: 32 passed; not applicable: antenna, levels

@@ -370,3 +370,23 @@ beside this file.
      - 0
      - 25,922
      - ``release13_signoff.rst``
+   * - release bars, ECO 2, 1.125 GHz, release 1.3
+     - ``52a8cf5``, clean clone of ``742a6b4``
+     - ``make signoff`` ``--release``, PASS
+     - +61.4
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 25,879
+     - ``release13_signoff.rst``
+   * - release bars, ECO 2, 1.25 GHz, release 1.3
+     - ``52a8cf5``, clean clone of ``742a6b4``
+     - ``make signoff`` ``--release``, PASS
+     - +31.2
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 25,922
+     - ``release13_signoff.rst``
