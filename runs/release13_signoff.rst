@@ -101,8 +101,8 @@ layout checks and the views, whose inputs were those of their passes in the
 same clone before the pull, showed those passes; the scan shift, the
 four-state check, the benches and unit benches ran again because their
 make files had changed, and the equivalence proof and the abstract
-comparison ran for the first time in that clone. Every one passed, and each sign-off run held its figures to the
-records above.
+comparison ran for the first time in that clone. Every one passed, and each
+sign-off run held its figures to the records above.
 
 1.125 GHz ECO 2::
 
