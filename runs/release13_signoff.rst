@@ -19,7 +19,7 @@ views and their checks, the abstract comparison, then the sign-off command.
 A check whose inputs were those of an earlier pass in the same build showed
 that pass instead of running again.
 
-1.125 GHz ECO 2 (``harbory_sre_eco2``), recorded at ``9f42c5f``
+1.125 GHz ECO 2 (``harbory_sre_eco2``), recorded at ``9c79423``
 ----------------------------------------------------------------
 
 ::

@@ -351,7 +351,7 @@ beside this file.
      - 26,167
      - ``eco2.rst``
    * - ECO 2 sign-off, 1.125 GHz
-     - ``9f42c5f``, working build
+     - ``9c79423``, working build
      - sign-off, PASS (recorded)
      - +61.4
      - 0
