@@ -17,7 +17,8 @@ same with ``GRADE=g1250``: the ECO 2 stage (found up to date), its own
 checks, the benches, the equivalence proof, the masks and the picture, the
 views and their checks, the abstract comparison, then the sign-off command.
 A check whose inputs were those of an earlier pass in the same build showed
-that pass instead of running again.
+that pass instead of running again. Each heading names the commit at which
+its run started; the figures landed in the next commit.
 
 1.125 GHz ECO 2 (``harbory_sre_eco2``), recorded at ``9c79423``
 ----------------------------------------------------------------
@@ -59,7 +60,7 @@ four-state check on their inputs. The locked file was restored, the two
 checks are keyed from ``flow/checks.mk`` (commit ``9c79423``), and the run
 was started again.
 
-1.25 GHz ECO 2 (``harbory_sre_g1250_eco2``), recorded at ``1ca92a9``
+1.25 GHz ECO 2 (``harbory_sre_g1250_eco2``), recorded at ``8e4d708``
 --------------------------------------------------------------------
 
 ::

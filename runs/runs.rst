@@ -361,7 +361,7 @@ beside this file.
      - 25,879
      - ``release13_signoff.rst``
    * - ECO 2 sign-off, 1.25 GHz
-     - ``1ca92a9``, working build
+     - ``8e4d708``, working build
      - sign-off, PASS (recorded)
      - +31.2
      - 0
