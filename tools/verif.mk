@@ -15,11 +15,12 @@ simulate = $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREA
 # EQUIVALENCE
 # eqcheck refuses a path through a symbolic link, so it runs in a folder of its own outside the build link.
 EQCHECK_NETLIST ?= $(FLOW_DIR)/global_place.v
-EQCHECK_DIR ?= /var/cache/harbory_sre/eqcheck$(if $(GRADE),_$(GRADE))
+EQCHECK_DIR ?= /var/cache/harbory_sre/eqcheck$(if $(GRADE),_$(GRADE))$(if $(DERIVATIVE),_$(DERIVATIVE))
 
+# A derivative's netlist is proved against its own patched RTL.
 .PHONY: equivalence
 equivalence: $(FLOW_DIR)/global_place.def
-	tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(EQCHECK_DIR)
+	tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(EQCHECK_DIR) $(if $(DERIVATIVE),$(DERIVATIVE_SRC)/rtl)
 
 # The ECO layout's netlist against the patched RTL of its copy.
 .PHONY: eco1_equivalence run_eco1_equivalence
@@ -43,6 +44,15 @@ eco2_equivalence:
 
 run_eco2_equivalence:
 	tools/eqcheck/run.sh $(ECO2_DIR)/eco2.v $(EQCHECK_DIR)_eco2 $(ECO2_SRC)/rtl
+
+# A derivative's signed-off netlist against its patched RTL.
+.PHONY: derivative_equivalence run_derivative_equivalence
+derivative_equivalence:
+	$(call recorded_check,derivative_equivalence,$(FLOW_DIR),$(FLOW_DIR)/$(SIGNED_LAYOUT).v $(DERIVATIVE_SRC)/design.json \
+	  $(DERIVATIVE_RTL_FILES) $(EQUIVALENCE_FILES) $(CHECK_FILES),EQCHECK_BUDGET,SYNTHESIS_VERSION EQUIVALENCE_VERSION)
+
+run_derivative_equivalence:
+	tools/eqcheck/run.sh $(FLOW_DIR)/$(SIGNED_LAYOUT).v $(EQCHECK_DIR) $(DERIVATIVE_SRC)/rtl
 
 # The decompressor with a surviving mutant of the sign-off draw, against the RTL
 # (MUTANT_ITERATION=20 gives a real change, which the job has to find).
