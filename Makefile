@@ -9,6 +9,7 @@ include models/model.mk
 include flow/views.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/derivative.mk
 include scripts/ci.mk
 
 # SIGN-OFF
@@ -33,10 +34,27 @@ ECO2_SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME)_eco2.toml
 OWN_CHECKS := clock_report vt_share utilization bank_report scan_shift_check xcheck_check
 VIEW_CHECKS := views check_lef check_sdc check_models
 SIGNOFF_ARGS ?=
-# The simulations of a speed grade keep their own folder.
-GRADE_VERIF := $(if $(GRADE),VERIF_DIR=$(BUILD_DIR)/verif)
+# The simulations of a speed grade or a derivative keep their own folder, and a derivative's four-state check runs its
+# own patched RTL.
+GRADE_VERIF := $(if $(GRADE)$(DERIVATIVE),VERIF_DIR=$(BUILD_DIR)/verif) \
+  $(if $(DERIVATIVE),VERIF_RTL="$(DERIVATIVE_RTL_FILES)")
 
 .PHONY: signoff
+ifneq ($(DERIVATIVE),)
+# A derivative is one level: its flow to GDS with the ECO stage, the placed design's floorplan and scan check, the own
+# checks, its equivalence proof, the spare and pin order checks, its views, and the sign-off command.
+DERIVATIVE_CHECKS := spare_leaves derivative_equivalence derivative_pin_order
+
+signoff:
+	$(MAKE) finish eco
+	status=0; \
+	$(MAKE) check_floorplan || status=1; \
+	for check in $(OWN_CHECKS) $(DERIVATIVE_CHECKS) $(VIEW_CHECKS); do \
+	  $(MAKE) $$check SCAN_NETLIST=$(FLOW_DIR)/$(SIGNED_LAYOUT).v $(GRADE_VERIF) || status=1; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+else
 signoff:
 	$(MAKE) finish eco
 	status=0; \
@@ -61,3 +79,19 @@ signoff:
 	  signoff run $(ECO2_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	fi; \
 	exit $$status
+endif
+
+# DERIVATIVE PIN ORDER
+# A derivative keeps the released ports on the same edges in the same order, at positions of its own.
+.PHONY: derivative_pin_order
+derivative_pin_order:
+	@for file in views/pin_order.csv $(BUILD_DIR)/views/pin_order.csv; do \
+	  test -s $$file || { echo "FAIL derivative_pin_order: $$file is missing"; exit 1; }; \
+	done
+	@grep -v '^#' views/pin_order.csv | cut -d, -f1-4 > $(BUILD_DIR)/views/pin_order.released
+	@grep -v '^#' $(BUILD_DIR)/views/pin_order.csv | cut -d, -f1-4 > $(BUILD_DIR)/views/pin_order.derivative
+	@test $$(wc -l < $(BUILD_DIR)/views/pin_order.released) -gt 700 \
+	  || { echo "FAIL derivative_pin_order: views/pin_order.csv lists too few pins"; exit 1; }
+	@diff $(BUILD_DIR)/views/pin_order.released $(BUILD_DIR)/views/pin_order.derivative > $(BUILD_DIR)/views/pin_order.diff \
+	  || { head -5 $(BUILD_DIR)/views/pin_order.diff; echo "FAIL derivative_pin_order: edges, order or layers differ"; exit 1; }
+	@echo "derivative_pin_order: PASS, $$(wc -l < $(BUILD_DIR)/views/pin_order.released) pins on the released edges in the released order"

@@ -89,6 +89,8 @@ set unscanned_flops {\.first_stage\$|^u_core_reset\.reset_sync_(first|second)\$}
 # The tree is estimated on M5, and its buffers come from the BUFx12 family, with a BUFx24 at the root.
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_roots_at_pins 0           ;# move the clock ports' buffers to their pins
+set spares_before_tree 0            ;# spare cells are placed before the tree, and their flops held after it
 set clock_wire_layer M5
 # Clock nets above the leaves, the trunk among them, route on the two top signal layers. The width table of M6 and
 # M7 allows no wire between 0.032 and 0.16 um, so the trunk takes 0.16 um, the narrowest wide wire, at twice the
@@ -129,6 +131,12 @@ set slvt_share_limit 0.28           ;# of all logic cells
 # A faster grade of the block sets its own values of the settings above in a file of its own.
 if {[info exists ::env(SPEED_GRADE)]} {
   source [file join flow grade_$::env(SPEED_GRADE).tcl]
+}
+
+# DERIVATIVE
+# A derivative in another outline sets its own layout settings in a file of its own.
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne ""} {
+  source [file join flow derivative_$::env(DERIVATIVE).tcl]
 }
 
 # LIBRARIES OF THE FLAVOURS IN USE

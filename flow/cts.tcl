@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 
 read_corner_libraries
-read_db $build_dir/place.odb
+read_db $build_dir/[expr {[info exists ::env(CTS_START)] ? $::env(CTS_START) : {place}}].odb
 read_constraints
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_trunk_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -43,6 +43,25 @@ puts "cts: [llength $sram_gates] SRAM clock gates taken off core_clk"
 # TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 report_cts -out_file $build_dir/cts.tree.rpt
+
+# CLOCK ROOTS
+# Where the settings ask for it, the root buffer of each clock moves to its pin, so that the port net stays a few
+# microns long.
+if {$clock_roots_at_pins} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach clock {core_clk hclk} {
+    set bterm [$block findBTerm $clock]
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} {
+      error "cts: $clock drives [llength $loads] pins, not one root buffer"
+    }
+    set root [[lindex $loads 0] getInst]
+    set pin [$bterm getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $root setLocation [expr {[[$block getCoreArea] xMin] + round(2.16 * $dbu)}] $y
+    puts [format "cts: %s root buffer %s moved to its pin" $clock [$root getName]]
+  }
+}
 
 # TRUNK
 # The root buffer stands at the clock pin on the west edge and drives one long net to the spine, where the tree
@@ -155,6 +174,19 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+
+# SPARE FLOPS
+# Spares placed before the tree are held only now, because the tree builder cannot move the clock pin of a held cell.
+if {$spares_before_tree} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "cts: $held spare flops held"
+}
 
 # CHECKS
 global_connect

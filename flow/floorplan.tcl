@@ -41,6 +41,12 @@ lassign $frozen_core core_width core_height
 puts [format "floorplan: frozen core %.3f x %.3f um, %.1f%% starting utilization" $core_width $core_height \
   [expr {100 * (($cell_area + $scan_growth) * (1 + $placement_growth) + $macro_area) / ($core_width * $core_height)}]]
 
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+if {[info exists die_area_limit] && $die_width * $die_height > $die_area_limit} {
+  error [format "floorplan: the die of %.3f x %.3f um exceeds %.0f um2" $die_width $die_height $die_area_limit]
+}
+
 set x0 $core_margin
 set y0 $core_margin
 set x1 [expr {$x0 + $core_width}]
@@ -70,7 +76,8 @@ proc on_step {value origin} {
   expr {$origin + floor(($value - $origin) / $macro_step + 1e-6) * $macro_step}
 }
 set spare_height [expr {$core_height - 2 * $bank_height - $bank_row_gap - $skew_height - $south_margin}]
-set field_top [on_step [expr {$y1 - $north_share * $spare_height}] $y0]
+set north_band [expr {[info exists fill_band] ? $fill_band : $north_share * $spare_height}]
+set field_top [on_step [expr {$y1 - $north_band}] $y0]
 set upper_row [on_step [expr {$field_top - $bank_height}] $y0]
 set lower_row [on_step [expr {$upper_row - $bank_row_gap - $bank_height}] $y0]
 set skew_row [on_step [expr {$y0 + $south_margin}] $y0]

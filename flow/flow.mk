@@ -23,14 +23,37 @@ ifeq ($(CORE_PERIOD),)
 $(error $(GRADE_SCRIPTS) sets no core_period)
 endif
 endif
+
+# DERIVATIVES
+# DERIVATIVE=compact builds the compact derivative, harbory_sre_compact, in build/compact/: the RTL with both ECO
+# patches at the released period, in the outline and with the layout settings of flow/derivative_compact.tcl, judged
+# by its own sign-off configuration. A derivative has no speed grade.
+DERIVATIVE ?=
+ifneq ($(DERIVATIVE),)
+ifneq ($(GRADE),)
+$(error DERIVATIVE=$(DERIVATIVE) is built at the released period, without GRADE)
+endif
+# Its settings file holds layout settings alone, so synthesis does not read it as an input.
+DERIVATIVE_SCRIPTS := flow/derivative_$(DERIVATIVE).tcl
+ifeq ($(wildcard $(DERIVATIVE_SCRIPTS)),)
+$(error DERIVATIVE=$(DERIVATIVE) has no settings in $(DERIVATIVE_SCRIPTS))
+endif
+BUILD_DIR := build/$(DERIVATIVE)
+SIGNOFF_NAME := harbory_sre_$(DERIVATIVE)
+export DERIVATIVE
+endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
 FLOW_DIR := $(BUILD_DIR)/flow
 export FLOW_DIR
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
+# A derivative synthesizes its own patched copy of the RTL (flow/derivative.mk).
+DERIVATIVE_SRC := $(BUILD_DIR)/src
+DERIVATIVE_RTL_FILES := $(patsubst rtl/%,$(DERIVATIVE_SRC)/rtl/%,$(RTL_FILES))
+SYNTH_RTL_FILES := $(if $(DERIVATIVE),$(DERIVATIVE_RTL_FILES),$(RTL_FILES))
 OPENROAD ?= openroad
 
-COMMON_SCRIPTS := flow/config.tcl flow/common.tcl constraints/func.sdc $(GRADE_SCRIPTS)
+COMMON_SCRIPTS := flow/config.tcl flow/common.tcl constraints/func.sdc $(GRADE_SCRIPTS) $(DERIVATIVE_SCRIPTS)
 
 .PHONY: synth floorplan global_place place picture check_floorplan flow_force
 flow_force:
@@ -95,8 +118,8 @@ VERILATOR_VERSION = verilator --version
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 KIT_FILES = $(sort $(wildcard $(KIT_DIR)/lef/*.lef $(KIT_DIR)/lib/NLDM/*.lib*)) $(KIT_DIR)/rcx_patterns.rules \
   $(KIT_DIR)/setRC.tcl
-CHECK_FILES = flow/config.tcl $(GRADE_SCRIPTS) $(KIT_FILES)
-CHECK_VARIABLES := GRADE CORE_PERIOD
+CHECK_FILES = flow/config.tcl $(GRADE_SCRIPTS) $(DERIVATIVE_SCRIPTS) $(KIT_FILES)
+CHECK_VARIABLES := GRADE CORE_PERIOD $(if $(DERIVATIVE),DERIVATIVE)
 # The constraints source the sign-off command's own helpers.
 CONSTRAINT_FILES := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 
@@ -109,11 +132,11 @@ endef
 # SYNTHESIS
 synth: $(FLOW_DIR)/synth.v
 
-$(FLOW_DIR)/synth.sha: $(RTL_FILES) tools/synth.tcl flow/config.tcl constraints/func.sdc $(GRADE_SCRIPTS) flow_force
+$(FLOW_DIR)/synth.sha: $(SYNTH_RTL_FILES) tools/synth.tcl flow/config.tcl constraints/func.sdc $(GRADE_SCRIPTS) flow_force
 	$(stamp)
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.sha
-	$(call synthesize,$(FLOW_DIR)) > $(FLOW_DIR)/synth.log 2>&1 || { tail -30 $(FLOW_DIR)/synth.log; exit 1; }
+	$(call synthesize,$(FLOW_DIR)) $(if $(DERIVATIVE),$(SYNTH_RTL_FILES)) > $(FLOW_DIR)/synth.log 2>&1 || { tail -30 $(FLOW_DIR)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area) ' $(FLOW_DIR)/synth_results.txt
 
 # FLOORPLAN
@@ -161,11 +184,14 @@ check_floorplan: $(CHECK_DEF) scripts/check_floorplan.tcl
 
 # CLOCK TREE WITH TIMING REPAIR AT BOTH CORNERS
 BACKEND_SCRIPTS := $(COMMON_SCRIPTS) flow/corners.tcl flow/extraction.tcl
+# A derivative places its spare cells between placement and the tree (flow/derivative.mk).
+CTS_START := $(if $(DERIVATIVE),spares,place)
+export CTS_START
 
 .PHONY: cts
 cts: $(FLOW_DIR)/cts.def
 
-$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.def flow/cts.tcl $(BACKEND_SCRIPTS) flow_force
+$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/$(CTS_START).def flow/cts.tcl $(BACKEND_SCRIPTS) flow_force
 	$(stamp)
 
 $(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/cts.sha
@@ -280,3 +306,12 @@ run_bank_report:
 	@CHECK_DEF=$(LAYOUT_DEF) CHECK_REPORT=$(FLOW_DIR)/bank_report.rst $(OPENROAD) -exit scripts/bank_report.tcl \
 	  > $(FLOW_DIR)/bank_report.log 2>&1; status=$$?; awk '/^====/ { table = 1 } table || /^FAIL/' $(FLOW_DIR)/bank_report.log; \
 	  exit $$status
+
+# REGION REPORT
+# Cell area and room by region of the floorplan, and a global route of the placed design, to judge a floorplan.
+.PHONY: region_report
+REGION_STAGE ?= place
+region_report: $(FLOW_DIR)/$(REGION_STAGE).odb scripts/region_report.tcl
+	REGION_STAGE=$(REGION_STAGE) $(call run_layout,scripts/region_report.tcl) > $(FLOW_DIR)/$(REGION_STAGE).regions.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(REGION_STAGE).regions.log; exit 1; }
+	@cat $(FLOW_DIR)/$(REGION_STAGE).regions.rpt
