@@ -22,13 +22,23 @@ VIEWS_THREADS ?= 2
 VIEW_MODELS := harbory_sre_ss harbory_sre_ff harbory_sre_shift_ss harbory_sre_shift_ff
 VIEW_FILES := harbory_sre.gds harbory_sre.lef $(addsuffix .lib,$(VIEW_MODELS)) harbory_sre.v \
   harbory_sre_ss.spef harbory_sre_ff.spef func.sdc shift.sdc pin_order.csv bank_report.rst
-# Those that the repository keeps, under views/ for the released grade and views/GRADE/ for another.
+# Those that the repository keeps, under views/ for the released grade, views/GRADE/ for another and
+# views/DERIVATIVE/ for a derivative.
 COMMITTED_VIEWS := harbory_sre.lef $(addsuffix .lib,$(VIEW_MODELS)) pin_order.csv bank_report.rst
 COMMITTED_DIR := $(if $(GRADE),views/$(GRADE),views)
 # Port bits of harbory_sre, without the two supplies.
 VIEW_SIGNAL_PINS := 769
 # The frozen outline's die, in um.
 FROZEN_DIE := 238.896 199.800
+
+# DERIVATIVES
+# A derivative has an outline of its own, whose die is the core of its settings with the released core margin. One
+# without a die here has no frozen outline yet, so the abstract check fails on it.
+DERIVATIVE_DIE.compact := 219.024 182.520
+ifneq ($(DERIVATIVE),)
+COMMITTED_DIR := views/$(DERIVATIVE)
+FROZEN_DIE := $(DERIVATIVE_DIE.$(DERIVATIVE))
+endif
 
 .PHONY: views check_views check_lef check_sdc check_models views_commit check_rebuilt check_same_abstract
 .PHONY: run_views run_check_lef run_check_sdc run_check_models
@@ -328,3 +338,22 @@ check_same_abstract:
 	done; \
 	if [ $$status -ne 0 ]; then exit 1; fi; \
 	echo "check_same_abstract: PASS, $(SAME_ABSTRACT_DIRS) share one abstract and pin order"
+
+# BUMP FILE
+# The chip's bump sites over the die, which feed the static drop analysis of sign-off. A derivative has its own file.
+# The M8 and M9 straps stand from the floorplan on, so an earlier layout of the same outline gives the same sites, and
+# BUMPS_DEF may name one before the routed layout exists.
+BUMPS_DEF ?= $(LAYOUT_DEF)
+BUMPS_FILE := signoff/bumps$(if $(DERIVATIVE),_$(DERIVATIVE)).toml
+
+bump_count = /^sources\.VDD = / { vdd = gsub(/\["M9"/, "") } /^sources\.VSS = / { vss = gsub(/\["M9"/, "") } \
+  END { print "bumps: " file ", " vdd + 0 " VDD and " vss + 0 " VSS feed points"; exit !(vdd > 0 && vss > 0) }
+
+.PHONY: bumps
+bumps: scripts/bump_sources.py
+	@test -s $(BUMPS_DEF) || { echo "FAIL bumps: $(BUMPS_DEF) is missing"; exit 1; }
+	@rm -f $(BUMPS_FILE).new
+	@$(PYTHON_EXE) scripts/bump_sources.py $(BUMPS_DEF) $(BUMPS_FILE).new \
+	  && awk -v file=$(BUMPS_FILE) '$(bump_count)' $(BUMPS_FILE).new \
+	  || { rm -f $(BUMPS_FILE).new; echo "FAIL bumps: no bump file from $(BUMPS_DEF)"; exit 1; }
+	@mv $(BUMPS_FILE).new $(BUMPS_FILE)

@@ -51,7 +51,21 @@ if {$utilization > $core_utilization * (1 + $placement_growth) || $utilization <
 if {abs($core_width / $core_height - $core_aspect) > 0.01 * $core_aspect} {
   lappend faults [format "core %.2f x %.2f um is not %.2f:1" $core_width $core_height $core_aspect]
 }
-puts [format "utilization %.1f%%, core %.2f x %.2f um" [expr {100 * $utilization}] $core_width $core_height]
+set summary [format "utilization %.1f%%, core %.2f x %.2f um" [expr {100 * $utilization}] $core_width $core_height]
+
+# A derivative's outline is bounded by its die area instead of the starting utilization fixed at RTL freeze, so
+# its settings give die_area_limit. The released outline has no such bound.
+if {[info exists die_area_limit]} {
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  append summary [format ", die %.3f x %.3f um, %.1f um2 of at most %.1f um2" [um [$die dx]] [um [$die dy]] \
+    $die_area $die_area_limit]
+  if {$die_area <= 0} {
+    lappend faults "the layout has no die area"
+  } elseif {$die_area > $die_area_limit} {
+    lappend faults [format "die area %.1f um2 exceeds %.1f um2" $die_area $die_area_limit]
+  }
+}
+puts $summary
 verdict utilization $faults
 
 # MACROS

@@ -36,15 +36,27 @@ proc measure {layout} {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
   set area [expr {double([$core dx]) * [$core dy]}]
-  list [expr {$used / $area}] [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]
+  set die [$block getDieArea]
+  list [expr {$used / $area}] [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] \
+    [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
 }
 
 set failures {}
 set cores {}
 foreach {stage layout} $layouts {
-  lassign [measure $layout] utilization width height
-  puts [format "%-5s utilization %5.1f%%, core %.2f x %.2f um, aspect %.3f" $stage [expr {100 * $utilization}] \
+  lassign [measure $layout] utilization width height die_area
+  set summary [format "%-5s utilization %5.1f%%, core %.2f x %.2f um, aspect %.3f" $stage [expr {100 * $utilization}] \
     $width $height [expr {$width / $height}]]
+  # A derivative's die is held to the area of its outline requirement, which the released grades do not have.
+  if {[info exists die_area_limit]} {
+    append summary [format ", die %.1f um2 of at most %.1f um2" $die_area $die_area_limit]
+    if {$die_area <= 0} {
+      lappend failures "$stage layout has no die area"
+    } elseif {$die_area > $die_area_limit} {
+      lappend failures [format "%s die area %.1f um2 exceeds %.1f um2" $stage $die_area $die_area_limit]
+    }
+  }
+  puts $summary
   lappend cores [format "%.3f %.3f" $width $height]
   if {abs($width / $height - $core_aspect) > 0.01 * $core_aspect} {
     lappend failures [format "%s core is %.3f:1, not %.2f:1" $stage [expr {$width / $height}] $core_aspect]
