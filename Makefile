@@ -82,16 +82,17 @@ signoff:
 endif
 
 # DERIVATIVE PIN ORDER
-# A derivative keeps the released ports on the same edges in the same order, at positions of its own.
+# A derivative keeps the released ports on the same edges in the same order and layers, at positions of its own.
 .PHONY: derivative_pin_order
+DERIVATIVE_PIN_ORDER ?= $(BUILD_DIR)/views/pin_order.csv
 derivative_pin_order:
-	@for file in views/pin_order.csv $(BUILD_DIR)/views/pin_order.csv; do \
+	@for file in views/pin_order.csv $(DERIVATIVE_PIN_ORDER); do \
 	  test -s $$file || { echo "FAIL derivative_pin_order: $$file is missing"; exit 1; }; \
 	done
-	@grep -v '^#' views/pin_order.csv | cut -d, -f1-4 > $(BUILD_DIR)/views/pin_order.released
-	@grep -v '^#' $(BUILD_DIR)/views/pin_order.csv | cut -d, -f1-4 > $(BUILD_DIR)/views/pin_order.derivative
-	@test $$(wc -l < $(BUILD_DIR)/views/pin_order.released) -gt 700 \
-	  || { echo "FAIL derivative_pin_order: views/pin_order.csv lists too few pins"; exit 1; }
+	@grep -v '^#' views/pin_order.csv | cut -d, -f1-4 | sed 1d > $(BUILD_DIR)/views/pin_order.released
+	@grep -v '^#' $(DERIVATIVE_PIN_ORDER) | cut -d, -f1-4 | sed 1d > $(BUILD_DIR)/views/pin_order.derivative
+	@test $$(wc -l < $(BUILD_DIR)/views/pin_order.released) -eq $(VIEW_SIGNAL_PINS) \
+	  || { echo "FAIL derivative_pin_order: views/pin_order.csv does not list $(VIEW_SIGNAL_PINS) pins"; exit 1; }
 	@diff $(BUILD_DIR)/views/pin_order.released $(BUILD_DIR)/views/pin_order.derivative > $(BUILD_DIR)/views/pin_order.diff \
-	  || { head -5 $(BUILD_DIR)/views/pin_order.diff; echo "FAIL derivative_pin_order: edges, order or layers differ"; exit 1; }
-	@echo "derivative_pin_order: PASS, $$(wc -l < $(BUILD_DIR)/views/pin_order.released) pins on the released edges in the released order"
+	  || { head -6 $(BUILD_DIR)/views/pin_order.diff; echo "FAIL derivative_pin_order: edges, order or layers differ"; exit 1; }
+	@echo "derivative_pin_order: PASS, $(VIEW_SIGNAL_PINS) pins on the released edges in the released order and layers"

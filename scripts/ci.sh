@@ -97,6 +97,15 @@ step signoff_bench_eco2 signoff run signoff/harbory_sre_eco2.toml -j 8 --only lo
 step eco2_bench make eco2_bench
 step eco2_unit make eco2_unit
 
+# COMPACT DERIVATIVE THROUGH GLOBAL PLACEMENT
+# Its bench is the doubly patched copy's, which the ECO 2 steps run.
+placed=0
+step global_place_compact make global_place DERIVATIVE=compact && placed=1
+needs_placement equivalence_compact make equivalence DERIVATIVE=compact
+needs_placement signoff_early_compact signoff run signoff/harbory_sre_compact.toml -j 4 \
+  --early build/compact/flow/global_place.def --out build/signoff/early_compact
+needs_placement check_floorplan_compact make check_floorplan DERIVATIVE=compact
+
 echo
 echo "== summary"
 printf '%s\n' "${summary[@]}"
