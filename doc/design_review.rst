@@ -419,3 +419,81 @@ exception; in both grades no spare flop was needed.
      - ``+test=ring_status_in_flight``: a clear and a read of each port
        while its delta-0 record sits in the skew buffer or the ring, checked
        with the model's must and may bits
+
+Review of the compact derivative
+================================
+
+The plan for the compact derivative (``plan.rst``, section "Compact
+derivative") was reviewed by a reviewer who had no part in it and read the
+requirements, the plan, the flow's settings and floorplan, placement, tree,
+grid and spare scripts, the sign-off configurations and limits, the run
+records, and the sign-off command's rules for locks and goals. All four
+findings were taken. One proposal was not: to lock the derivative's die
+exactly once it is fixed. The requirement is a ceiling, and the configuration
+holds the derivative's abstract to its rebuilt one (``[[rebuilt]]``), so a
+later move of the outline fails there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - The plan took the lost width from the spine and most of the lost
+       height from the port band. The bank rows are 181.28 um wide, so the
+       spine and side columns share 33.4 um of a 214.7 um core. Kept as
+       released, the spine's stages fill about 76% of a 20.5 um spine and
+       the south region about 68%, above the placement density of 0.62,
+       before the tree and hold repair add about 800 um2.
+     - high
+     - The floorplan is derived region by region from the released
+       layout's cell area before the first placement: side columns cut to
+       2.16 um (spine 29.1 um), fill band cut to 7.56 um, the spine's
+       stages kept in the spine, and the derivative's own placement
+       density.
+     - The region budget in ``plan.rst`` and each floorplan attempt's
+       placement and global route in ``runs/compact.rst`` (``make
+       region_report DERIVATIVE=compact``)
+   * - 24
+     - The release 1.2 spare procedure hangs each spare flop on an existing
+       leaf and holds every spare. Before the tree no leaf exists, and the
+       tree builder cannot move the clock pin of a held flop.
+     - medium
+     - The derivative's own spare stage (``flow/spares.tcl``) places the
+       spares and ties by cluster before the tree, holds the gates and
+       ties, hangs the flops on the clock port nets, and the tree stage
+       holds the flops after hold repair. ``flow/eco1_spares.tcl`` is
+       unchanged.
+     - ``make spare_leaves DERIVATIVE=compact`` on the signed-off layout
+       (every spare flop on a leaf of its own clock's tree, and held), seen
+       to fail on the layout before the tree; the ECO 1 layouts rebuilt
+       bit for bit
+   * - 25
+     - The requirements fix a starting utilization of 54% at RTL freeze,
+       and the derivative starts near 63%. The floorplan check accepts
+       48.6% to 59.4% and the utilization check at most 54.0% at the start,
+       so both fail, and moving their target would relax a check silently.
+     - medium
+     - ``plan.rst`` states the derivative's own outline requirement with its
+       reason. Its settings give the die bound and its starting utilization
+       (65%), which both checks read when built with
+       ``DERIVATIVE=compact``. The released bounds stay.
+     - ``make check_floorplan`` and ``make utilization`` on the derivative's
+       placed and routed layouts, each seen to fail with the derivative's
+       bounds on the released layout (die 47,731 um2, start 52.2%), and
+       unchanged on the released layouts
+   * - 26
+     - The outline would be frozen on placement and global route alone, while
+       the released flow grew by about 800 um2 after placement. A miss found
+       at routing would leave the area goal unmet with no step back.
+     - medium
+     - The outline is fixed only after a trial through the tree, hold repair
+       and global route passes the flow's route gate. After three different
+       floorplans that fail, the smallest die at 1.2:1 that meets every other
+       target becomes the derivative, with the area goal open.
+     - The trial's record (cell growth, overflow, worst setup and hold at
+       the gate) in ``runs/compact.rst``, before the freeze

@@ -952,6 +952,156 @@ The spare gates are x1 and x2 RVT cells, which cannot be resized here. A
 miss would be mended by a spare buffer or inverter pair, a spare of another
 drive, or the route.
 
+Compact derivative (release 1.4)
+================================
+
+The chip carries four instances of the block. A version of the chip needs
+area back, so release 1.4 adds a derivative, ``harbory_sre_compact``, with
+the function of release 1.3, the 1.125 GHz targets of release 1.0 and the same
+ports on the same edges in the same order, in a die of at most 40,000 um2 at
+1.2:1. That is 16.2% below the frozen die of 47,731 um2. It is a new set of
+base layers built from RTL, like a respin: the RTL carries both ECO patches
+(``ID`` reads 0x5352_0103) and the spare cells are placed with the rest.
+Releases 1.0 to 1.3 stay as released. Every setting of the derivative lives
+in ``flow/derivative_compact.tcl`` and is read only when make is given
+``DERIVATIVE=compact``, which builds in ``build/compact/``.
+
+Outline requirement
+-------------------
+
+For the derivative alone, the outline requirement is a die of at most
+40,000 um2 at 1.2:1, in place of the 54% starting utilization fixed at RTL
+freeze. The chip's floorplan sets the area, so the starting utilization
+follows from the die and is reported. With the released core margin of
+2.16 um, the largest core on the placement grid is 3,976 sites by 660 rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 219.024
+     - 182.520
+     - 39,976
+   * - Core
+     - 214.704
+     - 178.200
+     - 38,260
+
+The scan-swapped cells with 10% for the tree and repair, and the macros, fill
+64.7% of this core. The derivative's floorplan and utilization checks take
+their bounds from its settings: the die at most 40,000 um2, the core within
+1% of 1.2:1, a starting utilization of at most 65%, and a placed or routed
+utilization within 10% of 65% (58.5% to 71.5%). The released bounds stay.
+
+Region budget
+-------------
+
+The bank rows keep their released width of 181.28 um, so a 214.7 um core
+leaves 33.4 um for the spine and both side columns. Kept as released, the
+spine would shrink from 40.3 um to 20.5 um. The budget below takes each
+region's cell area from the released 1.125 GHz layout once routed (scan,
+tree, repair and hold buffers), measured by ``make region_report``, and
+divides it by the room that the region has in the derivative, outside the
+macros and their keep-outs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Released cells (um2)
+     - Released room (um2)
+     - Derivative room (um2)
+     - Budget density
+   * - Fill band
+     - 649
+     - 4,842
+     - 1,649
+     - 39%
+   * - Side columns
+     - 90
+     - 954
+     - 180
+     - 50%
+   * - Bank channels
+     - 1,598
+     - 3,104
+     - 3,104
+     - 51%
+   * - Bank row gap
+     - 84
+     - 161
+     - 161
+     - 53%
+   * - Spine
+     - 1,658
+     - 3,429
+     - 2,423
+     - 68%
+   * - South (port band and skew buffers)
+     - 8,861
+     - 17,567
+     - 14,944
+     - 59%
+
+These follow from three decisions:
+
+* The side columns are cut from 6.48 um to 2.16 um. They hold only the
+  escape of the west pins and 90 um2 of cells, and the 8.6 um that they give
+  widens the spine to 29.1 um.
+* The fill band is cut to 7.56 um, the nearest step of 2.16 um from the core's
+  north edge below 8 um. The fill writer and the fill input registers take
+  about 650 um2 under the 132 north pins.
+* The R4 and R5 stages and the arbiters stay in the widened spine. At 68% it
+  is the fullest region, and the crossbar may spread into the south region
+  just below the bank field, beside R6, where the port band has 59%.
+
+The port band is then 53.2 um high, and the bank channels keep their 10.8 um
+and their registers. The placement density is the derivative's own, 0.70,
+above the spine's budget of 68%. The clock tree, hold repair and port
+buffers added 1,622 um2 after placement in the released flow, most of it in
+the south region (926 um2) and the bank channels (458 um2), and the budget
+above already counts them.
+
+Floorplan of the derivative
+---------------------------
+
+The data flow, the macro arrangement and the order of the pins are those of
+the released floorplan. The fill pins spread over the middle two thirds of
+the north edge, each replay port's 66 pins over the part of its slice west
+of its skew buffer, and the AHB-Lite, clock, reset and scan pins over the
+west edge as released, so ``pin_order.csv`` lists the released order. The
+root buffers of ``core_clk`` and ``hclk`` are moved to their pins once the
+tree stands, so that each port net is a few microns long.
+
+Spares before the tree
+----------------------
+
+The derivative carries the spare set of release 1.2 (528 spares and 88 tie
+cells, the same functions in the same eleven clusters and groups). Its own
+stage, ``flow/spares.tcl``, places them after placement and before the tree,
+among each unit's registers, with every other cell locked while they are
+legalized. It holds the spare gates, the tie cells and their nets, and hangs
+each spare flop on its clock's port net (``core_clk``, or ``hclk`` for the
+two register-port flops of release 1.2), so that the tree takes the 44 flops
+as sinks like any register. The tree builder cannot move the clock pin of a
+held cell, so the clock tree stage holds the spare flops only after hold
+repair. ``flow/eco1_spares.tcl`` is unchanged, because the ECO 1 layouts are
+rebuilt from it.
+
+Outline freeze
+--------------
+
+The outline was to be fixed only after a trial of the derivative through the
+clock tree, hold repair and global route had passed the flow's route gate.
+The trial of the floorplan above (commit ``ee86440``) passed it with no
+overflow and 28.8 ps of setup slack at SS (``runs/compact.rst``), so the
+outline of 219.024 x 182.520 um is frozen for the derivative from that
+commit on.
+
 Protocol models
 ===============
 
