@@ -151,6 +151,32 @@ if {[file exists $report]} {
   close $channel
 }
 
+# WORST SETUP BY UNIT
+# Endpoints within 100 ps of failing, on global-route parasitics at SS, by the unit of the endpoint register.
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+set units {
+  {port_slices {^g_port}} {log_banks {^g_bank}} {crossbar {^u_crossbar}} {fill_writer {^u_fill}}
+  {release {^u_release}} {register_port {^u_(regs|cdc|core_config)}} {outputs {^[a-z_]+(\[[0-9]+\])?$}}
+}
+set worst [dict create]
+set near [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 100] {
+  set name [get_full_name [get_property $path endpoint]]
+  set unit other
+  foreach entry $units {
+    if {[regexp [lindex $entry 1] [string map {\\ {}} $name]]} {
+      set unit [lindex $entry 0]
+      break
+    }
+  }
+  set slack [get_property $path slack]
+  if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
+    dict set worst $unit $slack
+  }
+  dict incr near $unit
+}
+
 # REPORT
 set output $build_dir/$stage.regions.rpt
 set channel [open $output w]
@@ -164,6 +190,10 @@ foreach name {fill_band side_columns bank_channels pair_gaps row_gap spine south
 }
 puts $channel [format "%-14s %10.1f" elsewhere [expr {$unplaced / $unit}]]
 puts $channel [format "global route: %d edges above the adjusted capacity, overflow %d" $edges $overflow]
+puts $channel [format "%-14s %10s %10s" unit worst_ps "below_100"]
+foreach unit [lsort [dict keys $worst]] {
+  puts $channel [format "%-14s %10.1f %10d" $unit [dict get $worst $unit] [dict get $near $unit]]
+}
 close $channel
 set channel [open $output]
 puts [read $channel]
