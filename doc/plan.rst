@@ -1075,7 +1075,8 @@ the north edge, each replay port's 66 pins over the part of its slice west
 of its skew buffer, and the AHB-Lite, clock, reset and scan pins over the
 west edge as released, so ``pin_order.csv`` lists the released order. The
 root buffers of ``core_clk`` and ``hclk`` are moved to their pins once the
-tree stands, so that each port net is a few microns long.
+tree stands, so that each port net is short (about 12 um for ``core_clk``
+and 18 um for ``hclk`` once routed, against 33 um for the released ``hclk``).
 
 Spares before the tree
 ----------------------

@@ -45,8 +45,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 report_cts -out_file $build_dir/cts.tree.rpt
 
 # CLOCK ROOTS
-# Where the settings ask for it, the root buffer of each clock moves to its pin, so that the port net stays a few
-# microns long.
+# Where the settings ask for it, the root buffer of each clock moves to its pin, so that the port net stays short.
 if {$clock_roots_at_pins} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach clock {core_clk hclk} {
