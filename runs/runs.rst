@@ -390,3 +390,53 @@ beside this file.
      - 0
      - 25,922
      - ``release13_signoff.rst``
+   * - Compact floorplan A, placement density 0.70
+     - ``ee86440``, 219.024 x 182.520 um die
+     - placement and global route
+     - +44.3
+     - 0
+     -
+     - 0
+     -
+     - 24,340
+     - ``compact.rst``
+   * - Compact floorplan B, placement density 0.62
+     - A's floorplan at the released density
+     - placement and global route
+     - +30.9
+     - 0
+     -
+     - 0
+     -
+     - 24,358
+     - ``compact.rst``
+   * - Compact trial through the tree and the route gate
+     - floorplan A, ``ee86440``
+     - route gate passed, outline frozen
+     - +28.8 (gate)
+     - 0
+     - +15.0 (tree stage)
+     - 0
+     -
+     - 25,732
+     - ``compact.rst``
+   * - Compact derivative, routed and ECO stage
+     - ``936a93141de1``
+     - ECO stage, routed
+     - +32.8
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 25,885
+     - ``compact.rst``
+   * - Compact sign-off
+     - ``c060eef``, working build, layout ``936a93141de1``
+     - sign-off, PASS (recorded)
+     - +42.2
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 25,656
+     - ``compact.rst``

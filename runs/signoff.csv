@@ -17,6 +17,24 @@ harbory_sre,setup_slack_ns,0.061131
 harbory_sre,synth_cells,61126
 harbory_sre,timed_endpoints,74085
 harbory_sre,wire_length_um,610226
+harbory_sre_compact,bench_incompressible_vectors_per_cycle,0.7273
+harbory_sre_compact,bench_read_latency_cycles,7
+harbory_sre_compact,bench_read_latency_spread_cycles,0
+harbory_sre_compact,bench_sustained_min_skew_entries,21
+harbory_sre_compact,bench_sustained_vectors_per_cycle,1
+harbory_sre_compact,cell_area_um2,12547.2
+harbory_sre_compact,core_area_um2,38260.3
+harbory_sre_compact,die_area_um2,39976.3
+harbory_sre_compact,excepted_endpoints,5710
+harbory_sre_compact,exceptions,18
+harbory_sre_compact,hold_slack_ns,0.014324
+harbory_sre_compact,max_delays_ns,11.333
+harbory_sre_compact,period_ns,0.889
+harbory_sre_compact,power_mw,76.0088
+harbory_sre_compact,setup_slack_ns,0.04215
+harbory_sre_compact,synth_cells,61119
+harbory_sre_compact,timed_endpoints,74085
+harbory_sre_compact,wire_length_um,583397
 harbory_sre_eco1,bench_incompressible_vectors_per_cycle,0.7273
 harbory_sre_eco1,bench_read_latency_cycles,7
 harbory_sre_eco1,bench_read_latency_spread_cycles,0
