@@ -330,6 +330,308 @@ included, is the one of release 1.2, in the same place. For chip integration:
 * 595 spare cells are left for a later change, 27 of them in the register
   port's cluster (``runs/eco2.rst``, Spares).
 
+Compact derivative (release 1.4)
+================================
+
+Release 1.4 adds ``harbory_sre_compact``, the 1.125 GHz block in a smaller
+outline for a version of the chip that needs area back. It is a new set of
+base layers built from the RTL of release 1.3, so its function and registers
+(``ID`` reads 0x5352_0103), clocks, resets, modes, port budgets, drivers,
+loads and scan chains are those of release 1.3 at 1.125 GHz. Its views are
+under ``views/compact/``, and ``make views DERIVATIVE=compact`` writes the
+full set into ``build/compact/views``. Each view in ``views/compact/``
+names the layout ``936a93141de1`` in its first line. The models and the
+abstract keep the cell name ``harbory_sre``, so a chip uses either outline
+but not both under one name. The figures below compare these views with the
+released ones of layout ``5aaab2f43bf4`` under ``views/``. The reasons for
+the outline are given in the specification, section Compact derivative
+(release 1.4).
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline (``SIZE`` in ``harbory_sre.lef``)
+     - ``harbory_sre``
+     - ``harbory_sre_compact``
+   * - Die (um)
+     - 238.896 x 199.800
+     - 219.024 x 182.520
+   * - Area (um2)
+     - 47,731
+     - 39,976
+
+The 769 signal pins are on the same edges, in the same order and on the same
+layers. ``make derivative_pin_order DERIVATIVE=compact`` compares the edge,
+order, pin and layer columns of ``views/compact/pin_order.csv`` with those
+of ``views/pin_order.csv``. Only the positions change, so the chip's routes
+to the block must be drawn again. The table gives the span of each pin group
+and the steps between neighbouring pins, from the two pin order files (x for
+the north and south edges, y for the west edge, in um from the block's lower
+left corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - ``harbory_sre`` span
+     - Steps
+     - ``harbory_sre_compact`` span
+     - Steps
+   * - North, 133 fill stream pins
+     - M5
+     - 41.244 to 197.628
+     - 1.152 or 1.200
+     - 37.932 to 181.068
+     - 1.056 or 1.104
+   * - South, 66 pins of replay port p
+     - M5
+     - from 3.180 (p = 0) or 32.460 + 29.328 (p - 1), 16.800 wide (16.848
+       for port 1)
+     - 0.240 or 0.288
+     - from 3.180 + 26.832 p, 14.304 wide (14.352 for ports 5 to 7)
+     - 0.192 or 0.240
+   * - South, all 528 pins
+     - M5
+     - 3.180 to 225.228
+     -
+     - 3.180 to 205.356
+     -
+   * - West, ``scan_out``, ``scan_in``, ``scan_en``, ``test_mode``,
+       ``core_rst_n`` (19 pins)
+     - M4
+     - 85.116 to 95.916
+     - 0.576 or 0.624
+     - 76.476 to 87.276
+     - 0.576 or 0.624
+   * - West, ``core_clk`` and ``hclk``
+     - M4
+     - 99.900 and 103.884
+     -
+     - 91.260 and 95.244
+     -
+   * - West, ``hresetn`` and AHB-Lite (87 pins)
+     - M4
+     - 104.940 to 193.644
+     - 1.008 or 1.056
+     - 96.204 to 176.364
+     - 0.912 or 0.960
+
+``core_clk`` stays at the middle of the west edge, 3.984 um from its
+neighbours on either side, as released.
+
+Bump sites
+----------
+
+The IR analysis puts the chip's bump grid over the die by the released rule
+(Power, below): one ``VDD`` and one ``VSS`` bump per 50 x 50 um cell counted
+from the block's lower left corner, ``VDD`` 12.5 um into the cell in x and y
+and ``VSS`` 37.5 um. ``signoff/bumps_compact.toml`` holds the derivative's
+sites as ``signoff/bumps.toml`` holds the released ones, both written from
+the routed DEF by ``scripts/bump_sources.py``. A site feeds each M9 strap of
+its rail under its 16 um pad (the nearest strap if none is under it) at
+three points 7 um apart, so the files list three or six points a site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - ``harbory_sre`` sites (points)
+     - ``harbory_sre_compact`` sites (points)
+   * - ``VDD``
+     - 20 (96), x 12.5 to 212.5, y 12.5 to 162.5
+     - 20 (96), the same
+   * - ``VSS``
+     - 20 (72), x 37.5 to 237.5, y 37.5 to 187.5
+     - 12 (45), x 37.5 to 187.5, y 37.5 to 137.5
+
+The ``VSS`` column at x = 237.5 um and the ``VSS`` row at y = 187.5 um fall
+off the smaller die, 8 sites in all. Every ``VDD`` site stays, and since the
+M9 straps of ``VDD`` stand at the same x in both layouts, its feed points
+are the same. Bump sites that differ from these change the drop.
+
+Timing models and port timing
+-----------------------------
+
+The models are made as for the released grade (Views). The table gives the
+worst arc of each port group, read from ``views/compact/harbory_sre_ss.lib``
+and ``_ff.lib`` and from ``views/harbory_sre_ss.lib`` and ``_ff.lib``. Each
+value is interpolated in the arc's table at 20 ps of slew on the clock and
+data pins and a 10 fF load. For inputs it is the largest setup constraint at
+SS and the largest hold constraint at FF. For outputs it is the largest
+clock-to-output delay at SS and the smallest early one (the arcs with an
+``sdf_cond``) at FF. Clock-to-output arcs start at the block's clock pin, so
+they include the clock insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - ``harbory_sre`` (ps)
+     - ``harbory_sre_compact`` (ps)
+     - Difference (ps)
+   * - ``fill_valid``, ``fill_port``, ``fill_data``
+     - setup, SS
+     - -32.65
+     - -32.89
+     - -0.24
+   * - ``fill_valid``, ``fill_port``, ``fill_data``
+     - hold, FF
+     - 119.03
+     - 115.65
+     - -3.38
+   * - ``fill_ready``
+     - clock to output, SS
+     - 597.79
+     - 518.50
+     - -79.29
+   * - ``fill_ready``
+     - early clock to output, FF
+     - 310.31
+     - 279.33
+     - -30.98
+   * - ``replay_valid``, ``replay_data``
+     - clock to output, SS
+     - 500.71
+     - 458.74
+     - -41.97
+   * - ``replay_valid``, ``replay_data``
+     - early clock to output, FF
+     - 227.95
+     - 213.19
+     - -14.76
+   * - ``replay_ready``
+     - setup, SS
+     - -9.48
+     - -12.22
+     - -2.74
+   * - ``replay_ready``
+     - hold, FF
+     - 119.42
+     - 114.37
+     - -5.05
+   * - AHB-Lite inputs and ``hresetn``
+     - setup, SS
+     - 364.67
+     - 339.72
+     - -24.95
+   * - AHB-Lite inputs and ``hresetn``
+     - hold, FF
+     - 18.48
+     - 34.43
+     - +15.95
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - clock to output, SS
+     - 677.92
+     - 661.54
+     - -16.38
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - early clock to output, FF
+     - 147.18
+     - 150.75
+     - +3.57
+
+The outputs of the core ports arrive earlier, most of all ``fill_ready``.
+The AHB-Lite inputs need 15.95 ps more hold at FF, in step with the later
+``hclk`` insertion (Clocks, below). Note that the models of releases 1.2 and
+1.3 read later than both on ``hrdata``, where the ECOs rewired its path. At
+SS their worst arc is 699.64 ps (``views/eco1/harbory_sre_ss.lib``) and
+935.34 ps on ``hrdata[0]`` (``views/eco2/harbory_sre_ss.lib``).
+
+``make check_models DERIVATIVE=compact`` on the same layout finds the models
+within 0.84 ps of flat timing in functional mode (``fill_ready`` setup at
+SS) and within 0.96 ps in shift mode (chains 0 to 6, input setup at FF). In
+both the model reads less slack, and the check allows -4.0 to +2.5 ps. The
+effect of the ``hclk`` port wire (Model check margin) is small here, because
+both root buffers stand beside their pins. The ``hclk`` port net is about
+18 um long, with 0.34 kOhm and 1.8 fF at SS (``harbory_sre_ss.spef`` of
+``make views DERIVATIVE=compact``), against 759 Ohm and 5.1 fF released.
+
+Clocks
+------
+
+The root buffers of ``core_clk`` and ``hclk`` are placed beside their pins,
+at the end of about 12 and 18 um of port net, where the released ``hclk``
+root stood about 33 um inside the west edge. The models carry the insertion
+as the first entry (no input slew) of the ``cell_rise`` tables of the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin,
+which ``make views`` prints as the insertion. The mean arrival is the one
+that ``func.sdc`` and ``shift.sdc`` resolve, early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Model insertion, ``harbory_sre`` (ps)
+     - Model insertion, ``harbory_sre_compact`` (ps)
+     - Mean arrival, ``harbory_sre`` (ps)
+     - Mean arrival, ``harbory_sre_compact`` (ps)
+   * - ``core_clk``, SS
+     - 245.16 to 316.07
+     - 235.19 to 323.77
+     - 253.84, 302.13
+     - 244.04, 289.68
+   * - ``core_clk``, FF
+     - 147.50 to 206.64
+     - 142.02 to 211.83
+     - 156.89, 183.95
+     - 150.39, 176.73
+   * - ``hclk``, SS
+     - 61.32 to 70.41
+     - 72.27 to 91.90
+     - 77.37, 90.33
+     - 86.45, 102.34
+   * - ``hclk``, FF
+     - 40.43 to 47.76
+     - 52.29 to 69.35
+     - 47.91, 55.49
+     - 61.01, 71.64
+
+The ``core_clk`` window widens by 17.7 ps at SS and 10.7 ps at FF, and
+``hclk`` reaches its registers 11.0 to 21.5 ps later at SS and 11.9 to
+21.6 ps later at FF. With the sign-off's 5% derates the ``core_clk`` tree
+spans 267.9 to 344.7 ps at SS with 76.8 ps of skew, and 158.5 to 223.7 ps
+at FF with 65.2 ps (``make clock_report DERIVATIVE=compact`` on layout
+``936a93141de1``). That is inside the specification's 350 ps and 80 ps, but
+wider than the released 280.9 to 336.5 ps with 55.7 ps at SS. The trace DMA
+and the lane muxes of a chip with the derivative must be built to its mean
+arrival, not the released one.
+
+Power and drop
+--------------
+
+The sign-off run of the derivative (``runs/compact.rst``) puts the block at
+76.0 mW in the sustained workload of the bench, as the released grade (76.0
+mW), with the same macro allowances. The static drop, fed at the bump sites
+above, is 0.83% on ``VDD`` and 1.50% on ``VSS`` against 1.06% and 1.15%
+released, within the block's share of 3% per rail. On this die the ``VSS``
+rail has 12 bump sites instead of 20, and its worst point is port 7's skew
+buffer in the south-east corner, away from the nearest ``VSS`` sites. Both figures rest on the SRAMs'
+typical-only views and are estimates.
+
+Spares
+------
+
+The derivative carries the spare set of release 1.2, 528 spare cells and 88
+tie cells with the same names, functions and drives in the same eleven
+clusters (fill writer, crossbar, register port and the eight port slices).
+The derivative's own stage (``flow/spares.tcl``) places them after placement
+and before the clock tree. All 44 spare flops are sinks on leaves of their
+own clock's tree, 42 on ``core_clk`` and 2 on ``hclk`` (``spare_regport_5``
+and ``spare_regport_41``), and are held with dont_touch once hold repair is
+done (``make spare_leaves DERIVATIVE=compact``). The insertion and skew above
+include them. All 616 cells are free, since the function of ECO 2 comes from
+the RTL (release 1.3 has 595 left).
+
+For a later metal-only change, note that the spares stand elsewhere than in
+the released layouts, because the floorplan differs. The cluster places of
+release 1.2 (``runs/eco1_spares.rpt``) do not apply, and the spare mapping
+of such an ECO must be made again on the derivative's own layout.
+
 Trace DMA
 =========
 

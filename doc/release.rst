@@ -2,6 +2,75 @@
 Releases
 ========
 
+Release 1.4
+===========
+
+Release 1.4 adds ``harbory_sre_compact``, the compact derivative: the
+function of release 1.3 at the 1.125 GHz targets, with the same ports on the
+same edges in the same order, in a die of 219.024 x 182.520 um (39,976 um2)
+at 1.2:1, for a version of the chip that needs area back. It is a new set of
+base layers, built from the RTL with both ECO patches by ``make ...
+DERIVATIVE=compact`` in ``build/compact/``, with its own floorplan and a
+spare stage that places the spare set of release 1.2 before the clock tree.
+Its signed-off layout is ``build/compact/flow/eco.def`` ``936a93141de1``.
+Releases 1.0 to 1.3 are unchanged. Their settings stay as they were, every
+setting of the derivative is read only with ``DERIVATIVE=compact``, and make
+rebuilds their six layouts bit for bit (``5aaab2f43bf4``, ``3f5246e16ecd``,
+``16a43b735414``, ``95ef708c84dd``, ``a60ba6f176c2``, ``12a869620df7``).
+
+The derivative was recorded by ``make signoff DERIVATIVE=compact
+SIGNOFF_ARGS=--record`` at commit ``c060eef`` (``runs/compact.rst``), whose
+figures stand in ``runs/signoff.csv``. Release 1.4 is the commit that adds
+them and the documents. A clean clone of commit ``e61d08a`` with ``build/``
+empty rebuilt the six layouts of release 1.3 and the derivative's layout to
+these hashes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or bound
+     - ``harbory_sre_compact``
+   * - Die area
+     - at most 40,000 um2
+     - 39,976 um2
+   * - Core clock period
+     - 889 ps
+     - 889 ps
+   * - Setup slack, worst of both modes (SS)
+     - 0 or more
+     - +42.2 ps
+   * - Hold slack, worst of both modes (FF)
+     - 0 or more
+     - +14.3 ps
+   * - Clock insertion and skew (SS)
+     - 350 ps, 80 ps
+     - 344.7 ps, 76.8 ps
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 3%
+     - 0.83%, 1.50%
+   * - Power in the sustained workload (estimate)
+     -
+     - 76.0 mW
+
+Changes from release 1.3:
+
+* ``DERIVATIVE=compact`` (``flow/flow.mk``, ``flow/derivative.mk``,
+  ``flow/derivative_compact.tcl``): the doubly patched copy, its synthesis
+  with the released settings, and the derivative's outline, side columns,
+  fill band and placement density.
+* The spare stage ``flow/spares.tcl`` and the tree stage's hold of the spare
+  flops; the clock root buffers moved to their pins where the settings ask.
+* The floorplan and utilization checks take a derivative's die bound and
+  utilization from its settings; ``make spare_leaves``,
+  ``derivative_equivalence``, ``derivative_pin_order``, ``region_report``
+  and ``bumps``; ``scripts/cell_classes.py``.
+* ``signoff/harbory_sre_compact.toml`` with the specification's limits of the
+  derivative and ``signoff/bumps_compact.toml``; the views under
+  ``views/compact/``.
+* CI runs the derivative through global placement, with its equivalence
+  proof, ``signoff run --early`` and the floorplan check.
+
 Release 1.3
 ===========
 

@@ -261,6 +261,22 @@ No run at the ports can show that bit 27 comes from the same core cycle as
 the pointers, because the bench knows the parse of a delta-0 record only to
 within the skew buffer's lead. A flag taken one cycle late would pass.
 
+Compact derivative
+==================
+
+The compact derivative is built from the same doubly patched copy, so its
+configuration (``signoff/harbory_sre_compact.toml``) runs the bench, the
+directed runs of the clear and the flag, coverage, mutants and the two faults
+of ECO 2 on that copy. In its recorded sign-off run the bench passed 16 of 16
+items, coverage was 99.6% of lines and 98.6% of branches, mutants 100% with
+95% of control mutants (the known survivor 101), and both faults were caught
+(``runs/compact.rst``). The derivative's netlist is new, so it is proved
+equal to the doubly patched RTL twice: the placed netlist in CI (``make
+equivalence DERIVATIVE=compact``) and the signed-off one in ``make signoff``
+(``make derivative_equivalence DERIVATIVE=compact``). The scan shift runs
+through its eight chains on the signed-off netlist and the four-state check
+on its RTL, each in ``build/compact/verif``.
+
 Mutants
 =======
 
