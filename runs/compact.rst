@@ -352,6 +352,41 @@ at the start, 67.7% routed, die 39,976 um2), ``bank_report``, ``scan_shift``
 views with ``check_lef``, ``check_sdc`` and ``check_models`` (largest
 difference -0.84 ps in ``func``, -0.96 ps in ``shift``).
 
+Own checks seen to fail
+-----------------------
+
+Each check that the derivative added or keyed was run once on an input
+outside its bounds:
+
+* ``make check_floorplan DERIVATIVE=compact`` on the released placed design
+  (``build/flow/global_place.def``)::
+
+    FAIL utilization: 2 faults
+      utilization 53.0% lies outside 65.0% +- 10% of it
+      die area 47731.4 um2 exceeds 40000.0 um2
+
+* ``scripts/utilization.tcl`` with the derivative's settings on the released
+  floorplan and layout::
+
+    FAIL start die area 47731.4 um2 exceeds 40000.0 um2
+    FAIL start utilization 52.2% lies outside 58.5% to 65.0%
+    FAIL final die area 47731.4 um2 exceeds 40000.0 um2
+    utilization: FAIL
+
+* The floorplan stage, with the derivative's settings and a core of 220.050 x
+  183.600 um: ``floorplan: the die of 224.370 x 187.920 um exceeds 40000
+  um2``, and the stage stops.
+* ``make spare_leaves DERIVATIVE=compact`` on the spare stage's layout, before
+  the tree: ``FAIL spare_port0_5 is clocked by core_clk, which is no leaf of
+  a clock tree`` for each of the 44 flops, and ``spare_leaves: FAIL``.
+* ``make derivative_pin_order`` on a copy of the derivative's pin order with
+  two fill pins swapped: ``FAIL derivative_pin_order: edges, order or layers
+  differ``.
+
+The released checks print and judge what they did before on the released
+layouts (``check_floorplan``: 53.0%, all groups passed; ``utilization``:
+52.2% at the start, 56.8% routed, PASS).
+
 What went wrong on the way
 --------------------------
 
