@@ -83,14 +83,23 @@ Attempt A is the floorplan of the specification (``plan.rst``, section
 band of 7.56 um and a port band of 53.2 um, at a placement density of 0.70.
 Every region stayed below its budget, the route had no overflow, and the
 worst classes are those of the released layout, logic depth in the port
-slices, at the same slack. The register port lost 28 ps, because its cells
-now sit in a narrower west region beside bank 4; it keeps 57 ps.
+slices, at the same slack. The register port lost 28 ps and keeps 57 ps;
+its worst path was not studied further.
+
+.. image:: compact_attempt_a.png
+   :alt: attempt A placed, cells coloured by unit
 
 Attempt B tried the released density of 0.62 on the same floorplan, since
 every region of A stood below 0.62. The placer then spread the port slices
 and the fill writer thinner, and both lost about 25 ps, with no gain in
-routing. A was kept. No third floorplan was needed, since A met every target
-at the required die.
+routing. Its picture shows the port slices mixed further into each other
+and the fill writer spread along the whole north band. A was kept.
+
+.. image:: compact_attempt_b.png
+   :alt: attempt B placed at density 0.62, cells coloured by unit
+
+No third floorplan was needed, since A met every target at the required
+die.
 
 Trial through the tree and the route gate
 -----------------------------------------
