@@ -42,14 +42,15 @@ GRADE_VERIF := $(if $(GRADE)$(DERIVATIVE),VERIF_DIR=$(BUILD_DIR)/verif) \
 .PHONY: signoff
 ifneq ($(DERIVATIVE),)
 # A derivative is one level: its flow to GDS with the ECO stage, the placed design's floorplan and scan check, the own
-# checks, its equivalence proof, the spare and pin order checks, its views, and the sign-off command.
-DERIVATIVE_CHECKS := spare_leaves derivative_equivalence derivative_pin_order
+# checks, its equivalence proof, the spare check, its views, the pin order check on those views, and the sign-off
+# command.
+DERIVATIVE_CHECKS := spare_leaves derivative_equivalence
 
 signoff:
 	$(MAKE) finish eco
 	status=0; \
 	$(MAKE) check_floorplan || status=1; \
-	for check in $(OWN_CHECKS) $(DERIVATIVE_CHECKS) $(VIEW_CHECKS); do \
+	for check in $(OWN_CHECKS) $(DERIVATIVE_CHECKS) $(VIEW_CHECKS) derivative_pin_order; do \
 	  $(MAKE) $$check SCAN_NETLIST=$(FLOW_DIR)/$(SIGNED_LAYOUT).v $(GRADE_VERIF) || status=1; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
