@@ -20,10 +20,14 @@ rebuilds their six layouts bit for bit (``5aaab2f43bf4``, ``3f5246e16ecd``,
 
 The derivative was recorded by ``make signoff DERIVATIVE=compact
 SIGNOFF_ARGS=--record`` at commit ``c060eef`` (``runs/compact.rst``), whose
-figures stand in ``runs/signoff.csv``. Release 1.4 is the commit that adds
-them and the documents. A clean clone of commit ``e61d08a`` with ``build/``
-empty rebuilt the six layouts of release 1.3 and the derivative's layout to
-these hashes.
+figures stand in ``runs/signoff.csv``. Release 1.4 is commit ``f05207a``,
+which adds them and the documents. A clean clone of commit ``e61d08a`` with
+``build/`` empty rebuilt the six layouts of release 1.3 and the derivative's
+layout to these hashes. Brought to ``f05207a``, it passed ``make signoff
+DERIVATIVE=compact SIGNOFF_ARGS=--release`` whole: SIGNOFF PASS with 31
+checks passed and every own check passing. The first release run, on
+``d99bc27``, passed the sign-off, but make failed because the pin order
+check ran before the views that it reads; ``f05207a`` runs it after them.
 
 .. list-table::
    :header-rows: 1

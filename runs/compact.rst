@@ -361,6 +361,36 @@ at the start, 67.7% routed, die 39,976 um2), ``bank_report``, ``scan_shift``
 views with ``check_lef``, ``check_sdc`` and ``check_models`` (largest
 difference -0.84 ps in ``func``, -0.96 ps in ``shift``).
 
+Release run
+-----------
+
+A clean clone of commit ``e61d08a`` with ``build/`` empty built the six
+layouts of release 1.3 and the derivative's layout, and was brought to each
+later commit with ``git pull``. Every hash came out as released::
+
+  5aaab2f43bf4 build/flow/eco.def            a60ba6f176c2 build/eco2/eco2.def
+  3f5246e16ecd build/g1250/flow/eco.def      12a869620df7 build/g1250/eco2/eco2.def
+  16a43b735414 build/eco1/eco1.def           936a93141de1 build/compact/flow/eco.def
+  95ef708c84dd build/g1250/eco1/eco1.def
+
+On commit ``d99bc27`` ``make signoff DERIVATIVE=compact
+SIGNOFF_ARGS=--release`` ended in ``SIGNOFF PASS harbory_sre_compact: 31
+passed``, but make failed: the pin order check ran before the views that it
+reads and found no pin order (``FAIL derivative_pin_order:
+build/compact/views/pin_order.csv is missing``). Commit ``f05207a`` runs it
+after the views. On ``f05207a``, the release commit, the same command passed
+whole in 2,262 s, the own checks with unchanged inputs showing their passes
+of the run before::
+
+  derivative_pin_order: PASS, 769 pins on the released edges in the released order and layers
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       2 of 2 items passed
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS harbory_sre_compact: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal the recorded ones (die 39,976 um2, setup +42.2 ps, hold
++14.3 ps, 76.0 mW).
+
 Own checks seen to fail
 -----------------------
 
@@ -405,6 +435,14 @@ What went wrong on the way
   once the tree stands.
 * The region report first used the open tool on the layout tool's database,
   which it cannot read, and now runs in the layout tool.
+* The first release run failed on the order of the pin order check (Release
+  run, above).
+* A sign-off run in the working build, started by ``make -n signoff`` (whose
+  sub-makes run, with make's dry-run flag in their environment), failed the
+  fault ``clear_wins`` with exit 127 of its unit bench without the fault.
+  The bench's build runs make as well, so we take it that the dry-run flag
+  left the bench uncompiled; this was not traced further. The run is void;
+  the recorded and the release runs caught both faults.
 
 Not covered
 -----------

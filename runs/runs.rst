@@ -440,3 +440,23 @@ beside this file.
      - 0
      - 25,656
      - ``compact.rst``
+   * - release bars, compact, first try
+     - ``d99bc27``, clean clone of ``e61d08a``
+     - sign-off PASS, make failed on the pin order check's order
+     - +42.2
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 25,656
+     - ``compact.rst``
+   * - release bars, compact, release 1.4
+     - ``f05207a``, clean clone of ``e61d08a``
+     - ``make signoff`` ``--release``, PASS
+     - +42.2
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 25,656
+     - ``compact.rst``
