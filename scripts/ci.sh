@@ -34,11 +34,11 @@ step() {
   return 1
 }
 
-# A step that needs the placed design fails unrun when there is none.
+# A step that needs a placed design fails unrun when there is none.
 needs_placement() {
-  local name=$1
-  shift
-  if [ "$placed" -eq 1 ]; then
+  local flag=$1 name=$2
+  shift 2
+  if [ "$flag" -eq 1 ]; then
     step "$name" "$@"
   else
     echo "== $name: not run, global placement failed"
@@ -47,64 +47,111 @@ needs_placement() {
   fi
 }
 
+# EARLY SIGN-OFF RUNS IN THE BACKGROUND
+# Each early run spends six minutes in four single-threaded timing processes, so the three levels' runs go side by
+# side with the lighter steps, and the benches' eight-thread sign-off runs wait until they have ended.
+background_names=()
+background_pids=()
+
+start_step() {
+  local flag=$1 name=$2
+  shift 2
+  if [ "$flag" -ne 1 ]; then
+    echo "== $name: not run, global placement failed"
+    failed=$((failed + 1))
+    record "$name" FAIL 0
+    return 1
+  fi
+  echo "== $name (background): $*"
+  (
+    began=$SECONDS
+    "$@" > "$log_dir/$name.log" 2>&1
+    echo "$? $((SECONDS - began))" > "$log_dir/$name.result"
+  ) &
+  background_names+=("$name")
+  background_pids+=($!)
+}
+
+finish_steps() {
+  local index name status seconds
+  for index in "${!background_pids[@]}"; do
+    name=${background_names[$index]}
+    wait "${background_pids[$index]}"
+    status=1
+    seconds=0
+    if [ -s "$log_dir/$name.result" ]; then
+      read -r status seconds < "$log_dir/$name.result"
+    fi
+    if [ "$status" = 0 ]; then
+      passed=$((passed + 1))
+      record "$name" PASS "$seconds"
+    else
+      failed=$((failed + 1))
+      tail -n 25 "$log_dir/$name.log"
+      record "$name" FAIL "$seconds"
+    fi
+  done
+}
+
 started=$SECONDS
+rm -f "$log_dir"/*.result
 
 # SOURCES AND BENCH
 step signoff_bench signoff run signoff/harbory_sre.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-# FLOW THROUGH GLOBAL PLACEMENT
+# FLOW THROUGH GLOBAL PLACEMENT, EACH LEVEL WITH ITS EARLY SIGN-OFF
+# The compact derivative's bench is the doubly patched copy's, which the ECO 2 steps run.
+placed=0
 step global_place make global_place && placed=1
-
-# EQUIVALENCE OF THE PLACED NETLIST
-needs_placement equivalence make equivalence
-
-# CONSTRAINTS AND TAPS ON THE PLACED DESIGN
-needs_placement signoff_early signoff run signoff/harbory_sre.toml -j 4 --early build/flow/global_place.def \
+start_step $placed signoff_early signoff run signoff/harbory_sre.toml -j 4 --early build/flow/global_place.def \
   --out build/signoff/early
 
+placed_g1250=0
+step global_place_g1250 make global_place GRADE=g1250 && placed_g1250=1
+start_step $placed_g1250 signoff_early_g1250 signoff run signoff/harbory_sre_g1250.toml -j 4 \
+  --early build/g1250/flow/global_place.def --out build/signoff/early_g1250
+
+placed_compact=0
+step global_place_compact make global_place DERIVATIVE=compact && placed_compact=1
+start_step $placed_compact signoff_early_compact signoff run signoff/harbory_sre_compact.toml -j 4 \
+  --early build/compact/flow/global_place.def --out build/signoff/early_compact
+
+# EQUIVALENCE OF THE PLACED NETLISTS
+needs_placement $placed equivalence make equivalence
+needs_placement $placed_g1250 equivalence_g1250 make equivalence GRADE=g1250
+needs_placement $placed_compact equivalence_compact make equivalence DERIVATIVE=compact
+
 # FLOORPLAN AND SCAN TARGETS
-needs_placement check_floorplan make check_floorplan
+needs_placement $placed check_floorplan make check_floorplan
+needs_placement $placed_g1250 check_floorplan_g1250 make check_floorplan GRADE=g1250
+needs_placement $placed_compact check_floorplan_compact make check_floorplan DERIVATIVE=compact
 
 # SCAN SHIFT ON THE STITCHED NETLIST
-needs_placement scan_shift make scan_shift
+needs_placement $placed scan_shift make scan_shift
 
 # FOUR-STATE CHECK
 step xcheck make xcheck
 
-# 1.25 GHZ GRADE THROUGH GLOBAL PLACEMENT
-placed=0
-step global_place_g1250 make global_place GRADE=g1250 && placed=1
-needs_placement equivalence_g1250 make equivalence GRADE=g1250
-needs_placement signoff_early_g1250 signoff run signoff/harbory_sre_g1250.toml -j 4 \
-  --early build/g1250/flow/global_place.def --out build/signoff/early_g1250
-needs_placement check_floorplan_g1250 make check_floorplan GRADE=g1250
-
 # ONE ABSTRACT AND PIN ORDER FOR BOTH GRADES
 step same_abstract make check_same_abstract
 
-# FUNCTIONAL ECO 1: BENCHES OF THE PATCHED COPY
-# Both grades' ECOs run the same patched RTL and bench, so the 1.125 GHz copy serves.
+# FUNCTIONAL ECO 1 AND METAL-ONLY ECO 2: BENCHES OF THE PATCHED COPIES
+# Both grades' ECOs run the same patched RTL and bench, so the 1.125 GHz copies serve.
 step eco1_src make eco1_src
-step signoff_bench_eco1 signoff run signoff/harbory_sre_eco1.toml -j 8 --only lock,design,bench,coverage,mutants \
-  --out build/signoff/ci_eco1
 step eco1_bench make eco1_bench
 step eco1_unit make eco1_unit
-
-# METAL-ONLY ECO 2: BENCHES OF THE DOUBLY PATCHED COPY
 step eco2_src make eco2_src
-step signoff_bench_eco2 signoff run signoff/harbory_sre_eco2.toml -j 8 --only lock,design,bench,coverage,mutants \
-  --out build/signoff/ci_eco2
 step eco2_bench make eco2_bench
 step eco2_unit make eco2_unit
 
-# COMPACT DERIVATIVE THROUGH GLOBAL PLACEMENT
-# Its bench is the doubly patched copy's, which the ECO 2 steps run.
-placed=0
-step global_place_compact make global_place DERIVATIVE=compact && placed=1
-needs_placement equivalence_compact make equivalence DERIVATIVE=compact
-needs_placement signoff_early_compact signoff run signoff/harbory_sre_compact.toml -j 4 \
-  --early build/compact/flow/global_place.def --out build/signoff/early_compact
-needs_placement check_floorplan_compact make check_floorplan DERIVATIVE=compact
+# EARLY SIGN-OFF RESULTS
+finish_steps
+
+# SIGN-OFF OF THE PATCHED COPIES' BENCHES
+step signoff_bench_eco1 signoff run signoff/harbory_sre_eco1.toml -j 8 --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_eco1
+step signoff_bench_eco2 signoff run signoff/harbory_sre_eco2.toml -j 8 --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_eco2
 
 echo
 echo "== summary"
