@@ -73,7 +73,10 @@ Changes from release 1.3:
   derivative and ``signoff/bumps_compact.toml``; the views under
   ``views/compact/``.
 * CI runs the derivative through global placement, with its equivalence
-  proof, ``signoff run --early`` and the floorplan check.
+  proof, ``signoff run --early`` and the floorplan check. From a fresh
+  clone, CI on commit ``201a438`` took 48.5 minutes (24 passed). Commit
+  ``d933e84`` runs the three levels' early sign-off runs side by side, and
+  CI then took 29.9 minutes (24 passed).
 
 Release 1.3
 ===========
