@@ -88,11 +88,13 @@ First review
      - ``RETURN_DEPTH`` was picked by closeness to the cell estimate alone,
        and depths 6 and 7 cannot reach 8 vectors per 11 cycles.
      - medium
-     - The depth lies within 8 to 10, each of which serves because an entry
-       above 8 wins back a cycle lost to a collision or to the fill, and the
-       depth nearest the estimate is set.
+     - The depth lies within 8 to 10 and the depth nearest the estimate is
+       set. An entry above 8 wins back no lost cycle, since the fetch issues
+       at most one word a cycle at every depth. Every depth serves because a
+       port that needs a word every cycle loses no slot (finding 27).
      - First-synthesis run record with cell count, area and both throughput
-       figures at depths 8, 9 and 10
+       figures at depths 8, 9 and 10, idle block only; the incompressible
+       run at depths 8 and 10 beside the fill and beside replaying ports
    * - 7
      - The fill writer's space check is safe only if a word counts as free
        once its read is granted. Counted at R0, a read waiting behind another
@@ -146,8 +148,9 @@ Second review
        one vector a cycle.
      - high
      - The oldest beat takes its pair ahead of reads once the FIFO holds two
-       beats. A read then waits one cycle, which a return buffer deeper than
-       8 recovers.
+       beats, except an urgent read (finding 27). A read that is not urgent
+       then waits, and its port's skew buffer, with 8 or more entries, absorbs
+       the cycle.
      - ``workload`` contains the pattern; ``adversarial_fill``
    * - 4
      - Start, stop and pointer writes left prefetched data undefined: a second
@@ -497,3 +500,113 @@ later move of the outline fails there.
        target becomes the derivative, with the area goal open.
      - The trial's record (cell growth, overflow, worst setup and hold at
        the gate) in ``runs/compact.rst``, before the freeze
+
+Faults found after release 1.4
+==============================
+
+Three faults of the RTL were found after release 1.4 and mended in release
+1.5. The changed plan (Bank arbitration, Fill writer, Register port and
+crossing, Restart) was then reviewed by a reviewer who had no part in it and
+read only the requirements and the plan. The reviewer checked the changes
+with cycle-by-cycle cases and a short model of the writer and arbiter rules.
+Findings 30 to 34 are the reviewer's; their figures come from that model and
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - A port of buffered 11-byte records needs a word every cycle, and the
+       fetch issues at most one, so every slot lost to the fill or to
+       another port's read is lost for good. Beside the fill writing the
+       other rings at full rate the port replays 90 vectors in 131 to 133
+       cycles, and beside seven replaying ports in 126 to 128, against 125.
+       A deeper return buffer does not help.
+     - high
+     - A request loaded in the cycle of its port's grant continues the
+       stream and wins its bank over every other read. While its port's
+       skew buffer holds fewer than 8 entries it is urgent, and the fill
+       never takes its pair.
+     - ``incompressible`` (each port in turn beside the fill and beside
+       replaying ports, at ``RETURN_DEPTH`` 8 and 10); faults
+       ``urgent_read_loses`` and ``continuing_read_loses``
+   * - 28
+     - A restart of port 6 while its beats wait behind port 3's held beat:
+       the writer counted the discarded beats, which leave the FIFO without
+       a write, as written, so port 6's first new beat went to the start
+       plus 2. Port 6 replays its old stream or loses its record alignment.
+     - high
+     - Only live beats count ahead of an offered beat.
+     - ``restart_beside_hold`` at depths 8 and 10; fault
+       ``restart_skip_counted``
+   * - 29
+     - ``hresetn`` falling asynchronously near an ``hclk`` edge can reach the
+       request toggle's flop an edge before the reset flag's flop. The core
+       then sees the toggle return to 0 before the flag and executes the
+       held command again, for example a ``RING_START[2]`` write.
+     - high
+     - One flop samples ``hresetn``, and the flag and the toggle take the
+       reset from it at one edge.
+     - ``sre_cdc_tb`` (``late_flag_reset``, seen to fail on the RTL of
+       release 1.4); fault ``hresetn_split``
+   * - 30
+     - With one urgent stream and a round-robin fill at full rate, the
+       oldest beat meets the stream at its next pair again and again, and
+       the fill falls to about 80% of full rate (70% in the case of finding
+       27). Eight urgent streams at equal pointers hold every pair.
+     - high
+     - While an urgent read holds the oldest beat's pair, the second beat of
+       another port is written alone. One stream then leaves the fill at
+       full rate. Several urgent streams can still hold it below full rate
+       (the model gives 95% with two and 45% with four). The plan states
+       this as a limit: those ports replay from their rings outside the
+       sustained class, and each stream lasts at most 512 words.
+     - ``incompressible`` case beside the fill, which fails when
+       ``fill_ready`` drops while the busy port is measured; several urgent
+       streams are not run
+   * - 31
+     - The plan let a continuing read that lost its pair to the fill stay
+       continuing, so two continuing reads could meet on one bank. A read
+       can also wait more than one cycle when two beats in a row go to its
+       pair.
+     - medium
+     - A request continues the stream only in its first cycle in R0; a held
+       request is an ordinary one. The plan states the wait per cycle that
+       the fill takes.
+     - Assertions in the crossbar (two continuing reads on a bank, an urgent
+       read that loses its bank) in every run; not in the ring model
+   * - 32
+     - Ports 2 and 3 share a group. Port 3's beat holds the fill for space
+       with port 2's beats behind it, and port 2 alone is restarted. Port
+       2's new beats cannot pass the held beat, port 2 has no vector, so
+       the group never moves and the fill stream stays held.
+     - high
+     - No change to the RTL. The plan and the interface state that a port
+       is restarted together with every port of its group that
+       ``FILL_HOLD`` shows. The property is that of every release.
+     - Not run
+   * - 33
+     - With ``hresetn`` sampled once, a pulse that is low at a single
+       ``hclk`` edge inside its setup window can still be seen differently
+       by the slave's flops, the toggle's flip gate and the sampling flop,
+       and an access can complete without running or run without its
+       response.
+     - medium
+     - ``hresetn`` must stay low for at least 2 ``hclk`` cycles (plan,
+       interface and integration notes), so a second edge always sees it.
+     - ``sre_cdc_tb`` resets of one and more cycles; the split samples of a
+       single-edge pulse are not run
+   * - 34
+     - A restart with the port's request waiting in R0 behind continuing
+       reads: the read would be granted after the 8-cycle fetch stop and
+       land as the new log's first word.
+     - low
+     - No change to the RTL: a restart already clears the request register.
+       The plan now states it.
+     - The fetch unit's landing assertion and ``ahb_config`` (restart)

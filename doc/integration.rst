@@ -125,10 +125,12 @@ Clocks and resets
 * ``hclk`` is asynchronous to ``core_clk`` and serves only the register port.
 * ``core_rst_n`` may be asserted at any time, but ``core_clk`` must run
   while it is low, and it must stay low for at least 4 core cycles.
-* ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
-  requires. It is a synchronous reset timed as an input, so it takes effect
-  at an ``hclk`` edge at which it is low. The slave takes an access in the
-  first cycle after it rises.
+* ``hresetn`` may be asserted asynchronously and must be released
+  synchronously to ``hclk``, as AHB-Lite requires, and it must stay low for
+  at least 2 ``hclk`` cycles. It is a synchronous reset timed as an input, so
+  it takes effect at an ``hclk`` edge at which it is low. Its fall needs no
+  timing against ``hclk``. The slave takes an access in the first cycle after
+  it rises.
 
 Port timing
 ===========

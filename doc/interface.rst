@@ -37,7 +37,8 @@ Ports
      - in
      - 1
      - hclk
-     - fabric reset, active low, released synchronously
+     - fabric reset, active low, asserted at any time for at least 2 cycles,
+       released synchronously
    * - ``fill_valid``
      - in
      - 1
@@ -143,8 +144,8 @@ after the crossing handshake, with wait states.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5352_0103
-     - block identifier and revision (0x0103 is release 1.3)
+     - 0x5352_0105
+     - block identifier and revision (0x0105 is release 1.5)
    * - 0x004
      - ``SCRATCH``
      - RW
@@ -226,7 +227,9 @@ Core-side writes and their conditions
   completes with ERROR.
 * ``RING_START[p]`` is applied only if the group of port p is stopped and no
   restart of port p is in progress (8 core cycles). Otherwise it completes
-  with ERROR. The restart is described in the specification.
+  with ERROR. The restart is described in the specification. Port p must be
+  restarted together with every port of its group that ``FILL_HOLD`` shows,
+  because that port's held beat holds p's new beats.
 * ``FORMAT_ERROR`` is always applied and completes with OKAY, also while the
   port's group runs, and replay is undisturbed. Bit p written as 1 clears port
   p's flag in the core cycle in which the command is applied, and a 0 leaves
@@ -271,6 +274,8 @@ cases of the table above apply to bit 27 as they do to ``FORMAT_ERROR``: a
 record already in the ring or the skew buffer when the clear is written may or
 may not set it again.
 
+In releases 1.3 and 1.4, ``ID`` read 0x5352_0103.
+
 In release 1.2, ``ID`` read 0x5352_0102 and bits 31:27 of ``RING_STATUS[p]``
 read as 0, so software learned a port's flag only from a second access to
 ``FORMAT_ERROR``, taken in another core cycle.
@@ -298,10 +303,14 @@ Where requests meet
      - Outcome
    * - A fill write and reads of one bank in one cycle
      - Reads win, unless the fill FIFO holds two or more beats, when the
-       oldest beat wins its pair and the reads wait one cycle. Neither is lost
-       and the replayed data is the same either way; only the timing differs.
+       oldest beat wins its pair and the reads wait one cycle. A read that
+       continues its port's stream while that port's skew buffer holds fewer
+       than 8 entries always wins. Neither is lost and the replayed data is
+       the same either way; only the timing differs.
    * - Two ports read one bank in one cycle
-     - Round robin: one is granted and the other waits in its request
+     - A read that continues its port's stream (its port was granted in the
+       cycle before) wins; at most one such read meets a bank. Otherwise
+       round robin: one is granted and the other waits in its request
        register. The order between ports is free; each port's data is
        unaffected.
    * - A read of a word that the fill is writing
@@ -335,6 +344,11 @@ Where requests meet
        Once ``LINK.core_ready`` reads 1, core-side accesses complete
        normally. ``core_ready`` rises 4 core cycles after the core reset
        ends.
+   * - ``hresetn`` falling while a core-side command is pending, at any
+       phase against ``hclk``
+     - The AHB transfer is abandoned. The command is executed at most once,
+       before the core sees the fabric reset, and never after it. A command
+       not yet issued when ``hresetn`` is first seen low is not issued.
    * - A command pending when the core resets
      - Completes with ERROR and is not executed, then or later. A command
        that was executed just before the reset, while its acknowledge was

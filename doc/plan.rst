@@ -89,9 +89,13 @@ cycles. Reset takes effect 3 cycles after ``core_rst_n`` falls and ends 3
 cycles after it rises. In ``test_mode`` the synchronizer is bypassed, so
 ``core_rst_n`` drives both signals directly and the tester controls reset.
 
-``hresetn`` is released synchronously to ``hclk`` by the AHB-Lite fabric, so
-the fabric domain uses it as a synchronous reset and times it as an input.
-The slave takes an access in the first cycle after ``hresetn`` rises.
+``hresetn`` may be asserted at any time, as AHB-Lite allows, for at least 2
+``hclk`` cycles, and is released synchronously to ``hclk`` by the AHB-Lite
+fabric. The fabric domain uses it
+as a synchronous reset and times it as an input. In the crossing one flop
+takes it, so the fabric's reset flag and request toggle change at one edge
+however it falls (Register port and crossing). The slave takes an access in
+the first cycle after ``hresetn`` rises.
 
 Ring and bank mapping
 =====================
@@ -192,20 +196,47 @@ Bank arbitration
 Each bank has one arbiter. Its requesters are the eight ports' R0 requests
 that map to the bank and the fill writer's writes to the bank's pair.
 
-* Reads of one bank are served round robin over the ports. The pointer moves
-  past the port just served, and after reset port 0 is served first.
+A request that the fetch unit loads in the cycle of its port's previous grant
+continues the port's stream (``req_continue``) in its first cycle in R0. It
+asks for the bank after the one just granted, so two continuing requests
+never meet on a bank. A continuing request is urgent (``req_urgent``) when
+its port's skew buffer held fewer than 8 entries in the cycle of that grant.
+A continuing request that is not granted waits in R0 as an ordinary request.
+
+* A continuing read takes its bank ahead of every other read.
+* Other reads of one bank are served round robin over the ports. The pointer
+  moves past the port just served, and after reset port 0 is served first.
 * A fill beat needs both banks of its pair in the same cycle.
 * Fill writes normally take a pair only in a cycle with no read of either
-  bank, so a read never waits for the fill.
+  bank.
 * When the fill FIFO holds two or more beats, the oldest beat takes its pair
-  ahead of any read. The reads of that pair wait in R0 for one cycle.
+  ahead of every read but an urgent one. The reads of that pair wait in R0
+  in that cycle. A pair with an urgent read is never written.
+* While an urgent read holds the oldest beat's pair, the second beat is
+  written alone when it belongs to another port and its pair is free
+  (Fill writer).
 
-The priority rule keeps the fill stream at full rate. Without it, the eight
+The fill's priority keeps the fill stream at full rate. Without it, the eight
 ports in a run of delta-1 records can hold one bank for about seven successive
 cycles, the fill FIFO backs up behind the oldest beat, and ``fill_ready``
 drops. The fill input takes at most one beat a cycle, so those cycles are never
-won back. With the rule, a read can lose a cycle to the fill, which the return
-buffer recovers when ``RETURN_DEPTH`` exceeds 8.
+won back.
+
+A port whose records need a word every cycle has no cycle to lose either. The
+fetch unit issues at most one word a cycle at every depth, so a slot lost to
+the fill or to another port is never won back, and such a port would fall
+below 8 vectors per 11 cycles. It issues in every cycle, so after its first
+grant each request continues the stream and wins its bank over every other
+read. Once its skew buffer is down to fewer than 8 entries its reads are
+urgent and the fill yields to them too. A port that still holds 8 or more
+entries can lose a cycle to the fill, which its skew buffer absorbs.
+
+An urgent stream holds a pair for at most two cycles as it passes. With one
+urgent stream the second beat passes the held one, and the fill keeps full
+rate (the incompressible run of the testbench). Several urgent streams at once
+can hold the fill below full rate while they last. Their ports replay records
+of more than 16 bits a vector from their rings, outside the sustained class,
+and each stream lasts at most the 512 words of its ring.
 
 Fill writer
 ===========
@@ -220,8 +251,11 @@ two beats or fewer. A transfer happens at a clock edge where ``fill_valid``
 and ``fill_ready`` are both high.
 
 Each cycle the writer offers the oldest beat and, when it goes to another pair,
-the second-oldest beat. Both are written in order: the second beat is written
-only with the first. A beat is written only while its ring has two free words
+the second-oldest beat. The second beat is written with the first, or alone
+while an urgent read holds the first beat's pair and the two beats belong to
+different ports (``wr_pass``). A beat that passes leaves the FIFO, and the
+oldest beat moves into its entry, so the FIFO stays in order behind its head
+and the beats of one port are written in order. A beat is written only while its ring has two free words
 (four when both offered beats go to one port). The port's write pointer
 advances by 2 for each beat written and is seen by the fetch unit in the next
 cycle. The writer sees the free pointer two cycles late, through a registered
@@ -397,9 +431,16 @@ no command is replayed, lost or invented.
   executed exactly when its response is OKAY.
 * A fabric reset sets the request toggle to 0. The core side copies the
   request toggle into its acknowledge toggle without executing while it sees
-  the fabric in reset. After ``hresetn`` rises, the fabric side waits 3
-  ``hclk`` cycles before it issues a core-side command, so the core has seen
-  the reset end first. A fabric-side access in that first cycle has no wait.
+  the fabric in reset. One flop (``fab_reset_taken``) samples ``hresetn``,
+  and the fabric's in-reset flag and the request toggle take the reset from
+  it at the same ``hclk`` edge. The flag reaches the core through two flops
+  and the toggle through three, so the core sees the reset no later than the
+  toggle's return to 0, wherever ``hresetn`` falls against ``hclk``. While
+  ``hresetn`` is low the toggle does not flip for a new command, which can
+  only keep a command from being issued. After ``hresetn`` rises, the fabric
+  side waits 3 ``hclk`` cycles before it issues a core-side command, so the
+  core has seen the reset end first. A fabric-side access in that first cycle
+  has no wait.
 * While the fabric is in reset, replay continues with the configuration the
   core holds.
 
@@ -416,15 +457,24 @@ group of p is stopped and no restart of p is in progress. A restart:
 
 * sets the write, read and free pointers of p to the written start (even);
 * discards the fill beats of p that are in the input register or the FIFO;
-* stops the fetch of p for 8 cycles, discards the reads of p in flight and
-  empties its return buffer;
+* withdraws the request of p in R0, stops the fetch of p for 8 cycles,
+  discards the reads of p in flight and empties its return buffer;
 * empties the decompressor's window, clears its format-error flag and sets
   the running vector to zero;
 * empties the skew buffer and sets the output vector to zero.
 
 Start and stop only set and clear run bits. A group that is stopped and
 started again resumes where it stopped. The trace DMA must send no beat for p
-between the write of ``RING_START[p]`` and its response.
+between the write of ``RING_START[p]`` and its response, and may send p's new
+beats at once after it. A discarded beat leaves the FIFO without moving the
+write pointer, so the beat of p behind it is written at the new start, also
+when the discarded beats wait behind another port's held beat.
+
+A beat held for space (``FILL_HOLD``) waits for its port to replay. If that
+port is in the group of p, p's new beats wait behind it while p has no vector,
+so the group cannot move and the fill stream stays held. Software must
+therefore restart p together with every port of its group that
+``FILL_HOLD`` shows.
 
 Scan and clock gating
 =====================
@@ -449,7 +499,12 @@ Throughput
 A port delivers one vector a cycle while its log averages 16 bits or less per
 vector, which is the fill stream of 128 bits a cycle shared by eight ports.
 Buffered incompressible records (11 bytes each) replay at 8 vectors per 11
-cycles, which needs one word a cycle, so ``RETURN_DEPTH`` is at least 8.
+cycles, which needs one word a cycle, so ``RETURN_DEPTH`` is at least 8. This
+holds for every port whatever the other ports and the fill stream do, because
+such a port's reads continue from its first grant on and are urgent once its
+skew buffer is spent (Bank arbitration). The testbench measures it with one
+port of 11-byte records beside the fill writing the other rings at full rate,
+and beside the other ports replaying, at ``RETURN_DEPTH`` 8 and 10.
 
 The sustained workload of the testbench belongs to this class: all eight ports
 replay logs of 16 bits or less per vector, a round-robin trace DMA sends beats
