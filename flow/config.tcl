@@ -90,7 +90,6 @@ set unscanned_flops {\.first_stage\$|^u_core_reset\.reset_sync_(first|second)\$}
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_roots_at_pins 0           ;# move the clock ports' buffers to their pins
-set spares_before_tree 0            ;# spare cells are placed before the tree, and their flops held after it
 set clock_wire_layer M5
 # Clock nets above the leaves, the trunk among them, route on the two top signal layers. The width table of M6 and
 # M7 allows no wire between 0.032 and 0.16 um, so the trunk takes 0.16 um, the narrowest wide wire, at twice the

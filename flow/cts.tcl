@@ -175,17 +175,16 @@ detailed_placement
 check_placement -verbose
 
 # SPARE FLOPS
-# Spares placed before the tree are held only now, because the tree builder cannot move the clock pin of a held cell.
-if {$spares_before_tree} {
-  set held 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
-      $inst setDoNotTouch 1
-      incr held
-    }
+# The spares stand since the spare stage, but their flops are held only now, because the tree builder cannot move the
+# clock pin of a held cell.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr held
   }
-  puts "cts: $held spare flops held"
 }
+puts "cts: $held spare flops held"
 
 # CHECKS
 global_connect

@@ -18,4 +18,3 @@ set place_density 0.70
 
 # CLOCK TREE
 set clock_roots_at_pins 1
-set spares_before_tree 1

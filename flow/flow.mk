@@ -25,9 +25,9 @@ endif
 endif
 
 # DERIVATIVES
-# DERIVATIVE=compact builds the compact derivative, harbory_sre_compact, in build/compact/: the RTL with both ECO
-# patches at the released period, in the outline and with the layout settings of flow/derivative_compact.tcl, judged
-# by its own sign-off configuration. A derivative has no speed grade.
+# DERIVATIVE=compact builds the compact derivative, harbory_sre_compact, in build/compact/: the patched RTL at the
+# released period, in the outline and with the layout settings of flow/derivative_compact.tcl, judged by its own
+# sign-off configuration. A derivative has no speed grade.
 DERIVATIVE ?=
 ifneq ($(DERIVATIVE),)
 ifneq ($(GRADE),)
@@ -47,10 +47,9 @@ SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 FLOW_DIR := $(BUILD_DIR)/flow
 export FLOW_DIR
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-# A derivative synthesizes its own patched copy of the RTL (flow/derivative.mk).
-DERIVATIVE_SRC := $(BUILD_DIR)/src
-DERIVATIVE_RTL_FILES := $(patsubst rtl/%,$(DERIVATIVE_SRC)/rtl/%,$(RTL_FILES))
-SYNTH_RTL_FILES := $(if $(DERIVATIVE),$(DERIVATIVE_RTL_FILES),$(RTL_FILES))
+# Every level synthesizes its own patched copy of the RTL (flow/source.mk).
+SOURCE_DIR := $(BUILD_DIR)/src
+SOURCE_RTL_FILES := $(patsubst rtl/%,$(SOURCE_DIR)/rtl/%,$(RTL_FILES))
 OPENROAD ?= openroad
 
 COMMON_SCRIPTS := flow/config.tcl flow/common.tcl constraints/func.sdc $(GRADE_SCRIPTS) $(DERIVATIVE_SCRIPTS)
@@ -132,11 +131,11 @@ endef
 # SYNTHESIS
 synth: $(FLOW_DIR)/synth.v
 
-$(FLOW_DIR)/synth.sha: $(SYNTH_RTL_FILES) tools/synth.tcl flow/config.tcl constraints/func.sdc $(GRADE_SCRIPTS) flow_force
+$(FLOW_DIR)/synth.sha: $(SOURCE_RTL_FILES) tools/synth.tcl flow/config.tcl constraints/func.sdc $(GRADE_SCRIPTS) flow_force
 	$(stamp)
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.sha
-	$(call synthesize,$(FLOW_DIR)) $(if $(DERIVATIVE),$(SYNTH_RTL_FILES)) > $(FLOW_DIR)/synth.log 2>&1 || { tail -30 $(FLOW_DIR)/synth.log; exit 1; }
+	$(call synthesize,$(FLOW_DIR)) $(SOURCE_RTL_FILES) > $(FLOW_DIR)/synth.log 2>&1 || { tail -30 $(FLOW_DIR)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area) ' $(FLOW_DIR)/synth_results.txt
 
 # FLOORPLAN
@@ -182,10 +181,22 @@ check_floorplan: $(CHECK_DEF) scripts/check_floorplan.tcl
 	CHECK_DEF=$(CHECK_DEF) $(OPENROAD) -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  |utilization|chain lengths|check_floorplan)' $(FLOW_DIR)/check_floorplan.log; exit $$status
 
+# SPARE CELLS
+# The spare cells and their tie cells stand among their units' registers before the clock tree, so that the spare
+# flops become sinks of the tree like any other register.
+.PHONY: spares
+spares: $(FLOW_DIR)/spares.def
+
+$(FLOW_DIR)/spares.sha: $(FLOW_DIR)/place.def flow/spares.tcl flow/eco1_spares.tcl $(COMMON_SCRIPTS) flow_force
+	$(stamp)
+
+$(FLOW_DIR)/spares.odb $(FLOW_DIR)/spares.def &: $(FLOW_DIR)/spares.sha
+	$(call layout_stage,spares)
+	@cat $(FLOW_DIR)/spares.summary.rpt
+
 # CLOCK TREE WITH TIMING REPAIR AT BOTH CORNERS
 BACKEND_SCRIPTS := $(COMMON_SCRIPTS) flow/corners.tcl flow/extraction.tcl
-# A derivative places its spare cells between placement and the tree (flow/derivative.mk).
-CTS_START := $(if $(DERIVATIVE),spares,place)
+CTS_START := spares
 export CTS_START
 
 .PHONY: cts

@@ -49,7 +49,7 @@ needs_placement() {
 
 # EARLY SIGN-OFF RUNS IN THE BACKGROUND
 # Each early run spends six minutes in four single-threaded timing processes, so the three levels' runs go side by
-# side with the lighter steps, and the benches' eight-thread sign-off runs wait until they have ended.
+# side with the lighter steps.
 background_names=()
 background_pids=()
 
@@ -96,11 +96,12 @@ finish_steps() {
 started=$SECONDS
 rm -f "$log_dir"/*.result
 
-# SOURCES AND BENCH
+# PATCHED SOURCES AND BENCH
+# The three levels build from one patched copy each, alike, so the 1.125 GHz grade's copy serves for the benches.
+step src make src
 step signoff_bench signoff run signoff/harbory_sre.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # FLOW THROUGH GLOBAL PLACEMENT, EACH LEVEL WITH ITS EARLY SIGN-OFF
-# The compact derivative's bench is the doubly patched copy's, which the ECO 2 steps run.
 placed=0
 step global_place make global_place && placed=1
 start_step $placed signoff_early signoff run signoff/harbory_sre.toml -j 4 --early build/flow/global_place.def \
@@ -129,29 +130,19 @@ needs_placement $placed_compact check_floorplan_compact make check_floorplan DER
 # SCAN SHIFT ON THE STITCHED NETLIST
 needs_placement $placed scan_shift make scan_shift
 
-# FOUR-STATE CHECK
-step xcheck make xcheck
+# FOUR-STATE CHECK OF THE PATCHED RTL
+step xcheck make src_xcheck
 
 # ONE ABSTRACT AND PIN ORDER FOR BOTH GRADES
 step same_abstract make check_same_abstract
 
-# FUNCTIONAL ECO 1 AND METAL-ONLY ECO 2: BENCHES OF THE PATCHED COPIES
-# Both grades' ECOs run the same patched RTL and bench, so the 1.125 GHz copies serve.
-step eco1_src make eco1_src
-step eco1_bench make eco1_bench
-step eco1_unit make eco1_unit
-step eco2_src make eco2_src
-step eco2_bench make eco2_bench
-step eco2_unit make eco2_unit
+# THE PATCHED COPY'S OWN BENCHES
+# Its top-level runs, with the second pass at RETURN_DEPTH 10, and its unit benches.
+step src_bench make src_bench
+step src_unit make src_unit
 
 # EARLY SIGN-OFF RESULTS
 finish_steps
-
-# SIGN-OFF OF THE PATCHED COPIES' BENCHES
-step signoff_bench_eco1 signoff run signoff/harbory_sre_eco1.toml -j 8 --only lock,design,bench,coverage,mutants \
-  --out build/signoff/ci_eco1
-step signoff_bench_eco2 signoff run signoff/harbory_sre_eco2.toml -j 8 --only lock,design,bench,coverage,mutants \
-  --out build/signoff/ci_eco2
 
 echo
 echo "== summary"

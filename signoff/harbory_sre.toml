@@ -1,5 +1,6 @@
 include = ["signoff/harbory_sre.limits.toml", "signoff/bumps.toml"]
-design = "design.json"
+# The patched copy of the RTL and testbench, which make writes from the patches in eco/.
+design = "build/src/design.json"
 
 [vars]
 layout = "build/flow"
@@ -19,11 +20,11 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["build/src/tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
+model = ["build/src/tb/models/fakeregfile_64x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -74,6 +75,54 @@ reason = "in test_mode the reset synchronizer is bypassed so that the tester dri
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave serves NONSEQ and SEQ alike and IDLE and BUSY alike, so htrans[1] alone decides whether a transfer starts"
+
+# PATCHED COPY
+# The sign-off bench takes twelve runs, which the released bench fills. The directed runs that came with the patches
+# count for coverage and mutants here.
+[[extra_bench]]
+top = "harbory_sre_tb"
+files = ["build/src/tb/sre_ref_model.sv", "build/src/tb/sre_stimulus.sv", "build/src/tb/harbory_sre_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=format_clear +seed=31", "+test=format_clear_running +seed=37", "+test=ring_status_flag +seed=41",
+  "+test=ring_status_ports +seed=43", "+test=ring_status_in_flight +seed=47", "+test=restart_beside_hold +seed=53"]
+
+# Set wins over a clear in the same cycle, which only the decompressor's unit bench can see.
+[[fault]]
+name = "clear_wins"
+build = "patch -p1 -d build/src < tests/cases/clear_wins.patch"
+command = "UNIT_BUILD=fault_unit bash build/src/tb/unit/run_unit.sh sre_decompressor_tb"
+says = "UNIT FAIL sre_decompressor_tb"
+
+# Port p's read takes port p+1's flag.
+[[fault]]
+name = "ring_status_neighbour"
+build = "patch -p1 -d build/src < tests/cases/ring_status_neighbour.patch"
+fails = "bench"
+
+# A discarded fill beat counts ahead of a new beat of its port.
+[[fault]]
+name = "restart_skip_counted"
+build = "patch -p1 -d build/src < tests/cases/restart_skip_counted.patch"
+fails = "bench"
+
+# The fill takes its pair from an urgent read.
+[[fault]]
+name = "urgent_read_loses"
+build = "patch -p1 -d build/src < tests/cases/urgent_read_loses.patch"
+fails = "bench"
+
+# A continuing read goes to the round robin with the other reads.
+[[fault]]
+name = "continuing_read_loses"
+build = "patch -p1 -d build/src < tests/cases/continuing_read_loses.patch"
+fails = "bench"
+
+# The fabric reset flag and the request toggle each sample hresetn, which only the crossing's unit bench can split.
+[[fault]]
+name = "hresetn_split"
+build = "patch -p1 -d build/src < tests/cases/hresetn_split.patch"
+command = "UNIT_BUILD=fault_unit bash build/src/tb/unit/run_unit.sh sre_cdc_tb"
+says = "UNIT FAIL sre_cdc_tb"
 
 [[rebuilt]]
 committed = "views/harbory_sre.lef"

@@ -1,6 +1,5 @@
 include = ["signoff/harbory_sre_compact.limits.toml", "signoff/bumps_compact.toml"]
-# The patched copy of the RTL and testbench, which make writes from eco/format_error_w1c.patch and
-# eco/ring_status_flag.patch.
+# The patched copy of the RTL and testbench, which make writes from the patches in eco/.
 design = "build/compact/src/design.json"
 
 [vars]
@@ -78,18 +77,17 @@ names = ["htrans[0]"]
 reason = "the slave serves NONSEQ and SEQ alike and IDLE and BUSY alike, so htrans[1] alone decides whether a transfer starts"
 
 # COMPACT DERIVATIVE
-# A new set of base layers, built from the patched RTL in an outline of its own, so nothing is frozen against an
-# earlier layout. Its limits bound the die in place of the released frozen die.
+# Built from the patched RTL in an outline of its own. Its limits bound the die in place of the released frozen die.
 
-# The sign-off bench takes twelve runs, which the released bench fills. The directed runs of the clear and of the
-# RING_STATUS flag count for coverage and mutants here.
+# The sign-off bench takes twelve runs, which the released bench fills. The directed runs that came with the
+# patches count for coverage and mutants here.
 [[extra_bench]]
 top = "harbory_sre_tb"
 files = ["build/compact/src/tb/sre_ref_model.sv", "build/compact/src/tb/sre_stimulus.sv",
   "build/compact/src/tb/harbory_sre_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=format_clear +seed=31", "+test=format_clear_running +seed=37", "+test=ring_status_flag +seed=41",
-  "+test=ring_status_ports +seed=43", "+test=ring_status_in_flight +seed=47"]
+  "+test=ring_status_ports +seed=43", "+test=ring_status_in_flight +seed=47", "+test=restart_beside_hold +seed=53"]
 
 # Set wins over a clear in the same cycle, which only the decompressor's unit bench can see.
 [[fault]]
@@ -103,6 +101,31 @@ says = "UNIT FAIL sre_decompressor_tb"
 name = "ring_status_neighbour"
 build = "patch -p1 -d build/compact/src < tests/cases/ring_status_neighbour.patch"
 fails = "bench"
+
+# A discarded fill beat counts ahead of a new beat of its port.
+[[fault]]
+name = "restart_skip_counted"
+build = "patch -p1 -d build/compact/src < tests/cases/restart_skip_counted.patch"
+fails = "bench"
+
+# The fill takes its pair from an urgent read.
+[[fault]]
+name = "urgent_read_loses"
+build = "patch -p1 -d build/compact/src < tests/cases/urgent_read_loses.patch"
+fails = "bench"
+
+# A continuing read goes to the round robin with the other reads.
+[[fault]]
+name = "continuing_read_loses"
+build = "patch -p1 -d build/compact/src < tests/cases/continuing_read_loses.patch"
+fails = "bench"
+
+# The fabric reset flag and the request toggle each sample hresetn, which only the crossing's unit bench can split.
+[[fault]]
+name = "hresetn_split"
+build = "patch -p1 -d build/compact/src < tests/cases/hresetn_split.patch"
+command = "UNIT_BUILD=fault_unit bash build/compact/src/tb/unit/run_unit.sh sre_cdc_tb"
+says = "UNIT FAIL sre_cdc_tb"
 
 [[rebuilt]]
 committed = "views/compact/harbory_sre.lef"
