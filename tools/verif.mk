@@ -17,42 +17,22 @@ simulate = $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREA
 EQCHECK_NETLIST ?= $(FLOW_DIR)/global_place.v
 EQCHECK_DIR ?= /var/cache/harbory_sre/eqcheck$(if $(GRADE),_$(GRADE))$(if $(DERIVATIVE),_$(DERIVATIVE))
 
-# A derivative's netlist is proved against its own patched RTL.
+# Every level's netlist is proved against its own patched RTL.
 .PHONY: equivalence
 equivalence: $(FLOW_DIR)/global_place.def
-	tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(EQCHECK_DIR) $(if $(DERIVATIVE),$(DERIVATIVE_SRC)/rtl)
+	tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(EQCHECK_DIR) $(SOURCE_DIR)/rtl
 
-# The ECO layout's netlist against the patched RTL of its copy.
-.PHONY: eco1_equivalence run_eco1_equivalence
 EQUIVALENCE_FILES := tools/eqcheck/run.sh tools/eqcheck/harbory_sre.yaml tools/eqcheck/stages.tcl tools/verif.mk \
   tools/tools.mk
 
-eco1_equivalence:
-	$(call recorded_check,eco1_equivalence,$(ECO_DIR),$(ECO_DIR)/eco1.v $(ECO_SRC)/design.json \
-	  $(wildcard $(ECO_SRC)/rtl/*.sv) $(EQUIVALENCE_FILES) $(CHECK_FILES),EQCHECK_BUDGET,\
-	  SYNTHESIS_VERSION EQUIVALENCE_VERSION)
+# The signed-off netlist against the level's patched RTL.
+.PHONY: layout_equivalence run_layout_equivalence
+layout_equivalence:
+	$(call recorded_check,layout_equivalence,$(FLOW_DIR),$(FLOW_DIR)/$(SIGNED_LAYOUT).v $(SOURCE_DIR)/design.json \
+	  $(SOURCE_RTL_FILES) $(EQUIVALENCE_FILES) $(CHECK_FILES),EQCHECK_BUDGET,SYNTHESIS_VERSION EQUIVALENCE_VERSION)
 
-run_eco1_equivalence:
-	tools/eqcheck/run.sh $(ECO_DIR)/eco1.v $(EQCHECK_DIR)_eco1 $(ECO_SRC)/rtl
-
-# The ECO 2 layout's netlist against the RTL with both patches.
-.PHONY: eco2_equivalence run_eco2_equivalence
-eco2_equivalence:
-	$(call recorded_check,eco2_equivalence,$(ECO2_DIR),$(ECO2_DIR)/eco2.v $(ECO2_SRC)/design.json \
-	  $(wildcard $(ECO2_SRC)/rtl/*.sv) $(EQUIVALENCE_FILES) $(CHECK_FILES),EQCHECK_BUDGET,\
-	  SYNTHESIS_VERSION EQUIVALENCE_VERSION)
-
-run_eco2_equivalence:
-	tools/eqcheck/run.sh $(ECO2_DIR)/eco2.v $(EQCHECK_DIR)_eco2 $(ECO2_SRC)/rtl
-
-# A derivative's signed-off netlist against its patched RTL.
-.PHONY: derivative_equivalence run_derivative_equivalence
-derivative_equivalence:
-	$(call recorded_check,derivative_equivalence,$(FLOW_DIR),$(FLOW_DIR)/$(SIGNED_LAYOUT).v $(DERIVATIVE_SRC)/design.json \
-	  $(DERIVATIVE_RTL_FILES) $(EQUIVALENCE_FILES) $(CHECK_FILES),EQCHECK_BUDGET,SYNTHESIS_VERSION EQUIVALENCE_VERSION)
-
-run_derivative_equivalence:
-	tools/eqcheck/run.sh $(FLOW_DIR)/$(SIGNED_LAYOUT).v $(EQCHECK_DIR) $(DERIVATIVE_SRC)/rtl
+run_layout_equivalence:
+	tools/eqcheck/run.sh $(FLOW_DIR)/$(SIGNED_LAYOUT).v $(EQCHECK_DIR) $(SOURCE_DIR)/rtl
 
 # The decompressor with a surviving mutant of the sign-off draw, against the RTL
 # (MUTANT_ITERATION=20 gives a real change, which the job has to find).
