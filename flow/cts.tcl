@@ -8,9 +8,18 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_trunk
 set_wire_rc -clock -layer $clock_wire_layer
 
 # PORT BUFFERS
-# Every port meets a buffer of its own, so that the neighbouring block sees one known load and drive.
+# Every port meets a buffer of its own, so that the neighbouring block sees one known load and drive. The port nets
+# are then held, because later setup repair would otherwise move loads from a port's buffer onto the port itself.
 buffer_ports -inputs -outputs
 detailed_placement
+set held_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {core_clk hclk}} continue
+  $net setDoNotTouch 1
+  incr held_ports
+}
+puts "cts: $held_ports port nets held"
 
 # SRAM CLOCK GATES
 # Every SRAM clock pin has a clock gate of its own. The tree builder would give those gates a tree of their own, clocked

@@ -102,11 +102,13 @@ name = "ring_status_neighbour"
 build = "patch -p1 -d build/compact/src < tests/cases/ring_status_neighbour.patch"
 fails = "bench"
 
-# A discarded fill beat counts ahead of a new beat of its port.
+# A discarded fill beat counts ahead of a new beat of its port. Only restart_beside_hold sees it, which the
+# sign-off bench leaves to the extra runs, so the copy's own bench script runs it.
 [[fault]]
 name = "restart_skip_counted"
 build = "patch -p1 -d build/compact/src < tests/cases/restart_skip_counted.patch"
-fails = "bench"
+command = "BENCH_BUILD=fault_bench bash build/compact/src/tb/run_bench.sh"
+says = "BENCH FAIL"
 
 # The fill takes its pair from an urgent read.
 [[fault]]
