@@ -10,8 +10,9 @@ Views
 =====
 
 The block comes in two speed grades of one layout footprint: 1.125 GHz
-(``harbory_sre``, release 1.0) and 1.25 GHz (``harbory_sre_g1250``, release
-1.1). ``make views`` writes the hand-off views of the signed-off layout (the
+(``harbory_sre``) and 1.25 GHz (``harbory_sre_g1250``), and as a compact
+derivative (``harbory_sre_compact``, Compact derivative below). The layouts
+of release 1.5 are described in Release 1.5 below. ``make views`` writes the hand-off views of the signed-off layout (the
 layout after the ECO stage) into ``build/views``, and ``make views
 GRADE=g1250`` those of the fast grade into ``build/g1250/views``.
 ``make signoff`` builds them before it runs the sign-off command, which
@@ -273,6 +274,41 @@ above. What differs, from its sign-off timing of the ECO layout
   adders (76.0 mW at 1.125 GHz), and the static drop is 0.83% on ``VDD``
   and 1.23% on ``VSS`` (``runs/ir_drop.rst``). Power and drop are
   estimates, as for the released grade.
+
+Release 1.5
+===========
+
+Release 1.5 mends three faults of the RTL, and every level is a new layout
+built from the RTL with the patches of releases 1.2, 1.3 and 1.5. For chip
+integration:
+
+* ``ID`` (0x000) reads 0x5352_0105.
+* ``hresetn`` may be asserted asynchronously, for at least 2 ``hclk``
+  cycles, and must still be released synchronously (Clocks and resets). A
+  fabric reset never executes a held command again, wherever it falls.
+* A restart of a port whose beats wait behind another port's held beat
+  replays the new log exactly. A port must be restarted together with every
+  port of its group that ``FILL_HOLD`` shows (``interface.rst``, Core-side
+  writes and their conditions).
+* A port of buffered 11-byte records replays at 8 vectors per 11 cycles
+  beside the fill at full rate and beside other replaying ports. Only the
+  timing of bank arbitration changes; the replayed data and every register
+  are as before (``interface.rst``, Where requests meet).
+* The abstract and the pin order of each level are those of release 1.4 but
+  for their first line, which names the new layout: ``make
+  check_same_abstract`` compares both grades and ``make derivative_pin_order
+  DERIVATIVE=compact`` the derivative with the released order. Die, pins and
+  macro places are unchanged.
+* The timing models are new, written from the new layouts (``views/``,
+  ``views/g1250/``, ``views/compact/``).
+* Both grades now carry the spare set of release 1.2 (528 spare cells and 88
+  tie cells) placed before the clock tree, as the derivative does, so their
+  spare cells stand elsewhere than in the layouts of releases 1.2 and 1.3.
+  The ECO 1 and ECO 2 scripts run on the layouts of release 1.1 at commit
+  ``e790cb2``, and a later metal-only change needs its own spare mapping.
+
+The sections below on releases 1.2 to 1.4 describe the layouts of those
+releases.
 
 Release 1.2: functional ECO 1
 =============================

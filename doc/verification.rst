@@ -23,7 +23,8 @@ fail on their own when a figure misses its target.
        periods of its read
    * - ``incompressible``
      - 11-byte records on all ports with the fill idle, twice, the second
-       time after a full drain without a restart
+       time after a full drain without a restart; in the patched copy also
+       each port beside the fill and beside replaying ports (Release 1.5)
    * - ``latency``
      - the idle fill-to-replay latency of every bank, measured at the pins
    * - ``adversarial_fill``
@@ -61,10 +62,12 @@ Other checks
   each fail their check (``plan.rst``, Protocol models).
 * ``make xcheck``: a four-state simulation in which no control output is
   unknown after either reset; it fails when the core reset is skipped.
+  ``make src_xcheck`` runs it on the patched copy.
 * ``make scan_shift``: a pattern shifted through all eight chains of the
   stitched netlist; it fails on a netlist with one chain cut.
-* ``make equivalence``: the placed netlist proved equal to the RTL with scan held
-  off. The final netlist of the second sign-off layout was proved the same way.
+* ``make equivalence``: the placed netlist proved equal to the level's
+  patched RTL with scan held off, and ``make layout_equivalence`` the
+  signed-off netlist.
 
 Speed grades
 ============
@@ -264,18 +267,55 @@ within the skew buffer's lead. A flag taken one cycle late would pass.
 Compact derivative
 ==================
 
-The compact derivative is built from the same doubly patched copy, so its
-configuration (``signoff/harbory_sre_compact.toml``) runs the bench, the
-directed runs of the clear and the flag, coverage, mutants and the two faults
-of ECO 2 on that copy. In its recorded sign-off run the bench passed 16 of 16
-items, coverage was 99.6% of lines and 98.6% of branches, mutants 100% with
-95% of control mutants (the known survivor 101), and both faults were caught
-(``runs/compact.rst``). The derivative's netlist is new, so it is proved
-equal to the doubly patched RTL twice: the placed netlist in CI (``make
-equivalence DERIVATIVE=compact``) and the signed-off one in ``make signoff``
-(``make derivative_equivalence DERIVATIVE=compact``). The scan shift runs
-through its eight chains on the signed-off netlist and the four-state check
-on its RTL, each in ``build/compact/verif``.
+The compact derivative is built from the same patched copy as the grades,
+so its configuration (``signoff/harbory_sre_compact.toml``) runs the same
+bench, extra runs, coverage, mutants and faults on its own copy. Its netlist
+is its own, so it is proved equal to the patched RTL twice: the placed
+netlist in CI (``make equivalence DERIVATIVE=compact``) and the signed-off
+one in ``make signoff`` (``make layout_equivalence DERIVATIVE=compact``), as
+for both grades. The scan shift runs through its eight chains on the
+signed-off netlist and the four-state check on its RTL, each in
+``build/compact/verif``.
+
+Release 1.5
+===========
+
+Every level is now built from one copy with the three patches of ``eco/``
+(``make src``), and each level's configuration runs the bench, coverage,
+mutants and faults on that copy. The third patch adds these runs:
+
+* ``incompressible`` keeps its two rounds with every ring preloaded and the
+  fill stopped, and adds two cases with each port in turn as the busy port
+  of 11-byte records: beside the fill writing the other seven rings at full
+  rate, and beside seven ports replaying sparse logs. The rate is taken over
+  the busy port's vectors 300 to 396, after its skew buffer has run dry, and
+  the figure is the least over all rounds and cases. The case beside the
+  fill also fails when ``fill_ready`` drops while the busy port is measured,
+  so a mend cannot pass by holding the fill.
+* ``restart_beside_hold``: port 6 restarted while its beats wait behind
+  port 3's held beat, then two new beats; every vector of both ports and
+  ``RING_STATUS[6]`` before port 6's group starts.
+* A second pass of ``tb/run_bench.sh`` builds the copy with
+  ``RETURN_DEPTH`` 10 and runs ``incompressible`` and
+  ``restart_beside_hold`` on it, since the sign-off bench cannot override a
+  parameter. ``make src_bench`` runs both passes, in CI too.
+* ``sre_cdc_tb``, a unit bench of the crossing: a write executed once, a
+  fabric reset in which the request toggle's flop takes the reset one edge
+  before the flag's (the flag is forced to its old value over the first low
+  edge), the same reset at one edge and a reset of one cycle, each at eight
+  phases against ``core_clk``, and a command in the first cycles after the
+  reset.
+
+Each new run fails on the RTL of release 1.4, and each of the four fault
+patches (``restart_skip_counted``, ``urgent_read_loses``,
+``continuing_read_loses``, ``hresetn_split``) is caught by the sign-off's
+``faults`` check (``runs/release15.rst``). The crossbar asserts in every run
+that no two continuing reads meet on a bank and that an urgent read never
+loses its bank.
+
+The sign-off bench takes twelve runs, so ``restart_beside_hold`` and the
+directed runs of the earlier patches run as extra bench runs, which count
+for coverage and mutants, and in ``make src_bench``.
 
 Mutants
 =======
@@ -337,6 +377,12 @@ Known weaknesses
 * The top-level bench drives no core reset shorter than the specification's
   least width of 4 core cycles. Shorter pulses are covered in the unit bench
   of the register port only.
+* Several urgent streams at once are not run, nor the restart of one port
+  of a group whose other port holds the fill (a software rule of the
+  specification), nor a single-edge ``hresetn`` pulse sampled differently by
+  the flops that take it.
+* The zero-delay unit bench of the crossing models a late flop by a force;
+  metastability itself is not simulated.
 * The sign-off's gate simulation starts from random states, which the bench
   tolerates. The fetch unit's latency assertion fires on a start of all ones
   in the project's own runs, before the first reset, because the reset synchronizer

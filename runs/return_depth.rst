@@ -49,6 +49,17 @@ fill run (seed 3) passes at each, with ``fill_ready`` never low in its
 one-pair or its random phase. The entries above 8 show only as one more
 entry of skew-buffer margin at depth 10 in the sustained workload.
 
+The incompressible figure comes from the run as it stood then: all eight
+rings preloaded, the fill stopped, every port in one group and every ring
+at the same start. With the rotated bank mapping no read then meets another
+port's read or a fill write, so no fetch slot is lost at any depth. The trial
+could not tell whether an entry above 8 wins back a slot lost to the fill or
+to another port. It does not, because the fetch issues at most one word a
+cycle at every depth: on the RTL of release 1.4 a port of 11-byte records
+replays at 0.6809 vectors a cycle beside the fill writing the other rings at
+full rate and at 0.7111 beside seven replaying ports, at depth 8 and at
+depth 10 alike (``runs/release15.rst``).
+
 Choice of depth
 ---------------
 
