@@ -460,3 +460,73 @@ beside this file.
      - 0
      - 25,656
      - ``compact.rst``
+   * - 1.5 run A, three levels (1.125 GHz, 1.25 GHz, compact)
+     - working tree before ``a62ec6a``
+     - ECO stage
+     - +38.9, +48.2, +25.0
+     - 0
+     - +15.0, +13.9, +12.4
+     - 0
+     - 0
+     - 25,977, 26,277, 25,940
+     - ``release15.rst``
+   * - 1.5 run B, three levels
+     - ``a610fdf``
+     - ECO stage
+     - +51.6, +20.5, +33.2
+     - 0
+     - +14.9, +13.3, +14.2
+     - 0
+     - 0
+     -
+     - ``release15.rst``
+   * - 1.5 run B, whole sign-off, 1.125 GHz
+     - ``5f4a0a4``
+     - sign-off, FAIL (electrical, faults)
+     - +58.5
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 25,956
+     - ``release15.rst``
+   * - 1.5 run C, three levels, port nets held
+     - ``d3ba318``
+     - ECO stage; ``--only slack,electrical`` PASS on each
+     - +44.2, +45.8, +29.4
+     - 0
+     - +14.9, +14.1, +15.6
+     - 0
+     - 0
+     -
+     - ``release15.rst``
+   * - 1.5 record, 1.125 GHz
+     - ``4256fd6``
+     - ``make signoff`` ``--record``, PASS
+     - +51.7
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 25,937
+     - ``release15.rst``
+   * - 1.5 record, 1.25 GHz
+     - ``fbe0142``
+     - ``make signoff`` ``--record``, PASS
+     - +46.6
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 25,984
+     - ``release15.rst``
+   * - 1.5 record, compact
+     - ``1612a5c``
+     - ``make signoff`` ``--record``, PASS
+     - +38.9
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 25,929
+     - ``release15.rst``
