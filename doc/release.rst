@@ -2,6 +2,98 @@
 Releases
 ========
 
+Release 1.5
+===========
+
+Release 1.5 mends three faults of the RTL, found after release 1.4, in every
+level that carries the function:
+
+* A restart of a port whose beats waited behind another port's held fill beat
+  wrote the port's next beat two words too far, so the port replayed its old
+  stream or lost its record alignment.
+* A port of buffered 11-byte records fell below 8 vectors per 11 cycles beside
+  the fill writing other rings (0.6809) or beside other replaying ports
+  (0.7111), at every ``RETURN_DEPTH``, because the fetch issues at most one
+  word a cycle and never wins a lost slot back.
+* An asynchronously asserted ``hresetn`` could reach the request toggle an
+  ``hclk`` edge before the reset flag, and the core then executed the last
+  command again.
+
+The change is ``eco/restart_fetch_hresetn.patch``, applied after the patches
+of releases 1.2 and 1.3 to a copy of ``rtl/`` and ``tb/`` (``make src``),
+with its tests and four fault patches in ``tests/cases``. ``ID`` reads
+0x5352_0105. The fix of the rate changes bank arbitration (continuing and
+urgent reads, the passing fill beat), so the three levels were laid out again
+rather than changed by an ECO: ``eco.def`` ``62ae44b2521d`` (1.125 GHz),
+``af5320f97933`` (1.25 GHz) and ``41fc242b7005`` (compact derivative). Die,
+pins, macro places, abstracts and pin orders are those of release 1.4. Both
+grades now carry the spare set of release 1.2 placed before the clock tree,
+as the derivative does. The changed plan was reviewed (findings 27 to 34 of
+``design_review.rst``).
+
+The levels were recorded by ``make signoff SIGNOFF_ARGS=--record`` (with
+``GRADE=g1250`` and ``DERIVATIVE=compact``) at commits ``4256fd6``,
+``fbe0142`` and ``1612a5c``, which differ only in documents, pictures and the
+other levels' views. Each ended in SIGNOFF PASS with 30 checks passed, and
+every own check passed. Their figures stand in ``runs/signoff.csv``. No
+clean clone rebuilt the layouts and no run with the release bars was made in
+this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ``harbory_sre``
+     - ``harbory_sre_g1250``
+     - ``harbory_sre_compact``
+   * - Setup slack, worst of both modes (SS)
+     - 0 or more
+     - +51.7 ps
+     - +46.6 ps
+     - +38.9 ps
+   * - Hold slack, worst of both modes (FF)
+     - 0 or more
+     - +15.1 ps
+     - +13.4 ps
+     - +15.2 ps
+   * - Clock insertion and skew (SS)
+     - 350 ps, 80 ps
+     - 337.9 ps, 63.4 ps
+     - 340.2 ps, 54.8 ps
+     - 310.1 ps, 57.3 ps
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 3%
+     - 0.81%, 1.13%
+     - 0.90%, 1.22%
+     - 0.97%, 1.48%
+   * - Power in the sustained workload (estimate)
+     -
+     - 76.2 mW
+     - 80.5 mW
+     - 75.7 mW
+   * - Cells at synthesis
+     -
+     - 62,728
+     - 63,362
+     - 62,728
+
+Changes from release 1.4:
+
+* ``flow/source.mk``: every level synthesizes its patched copy and runs its
+  benches (``src_bench`` with a pass at ``RETURN_DEPTH`` 10, ``src_unit``);
+  ``make signoff`` signs off one level, chosen by ``GRADE`` or
+  ``DERIVATIVE``.
+* The spare stage runs in every level, and the tree stage holds every signal
+  port net after the port buffers.
+* ``make layout_equivalence`` (formerly ``derivative_equivalence``) for every
+  level.
+* The sign-off configurations read their level's copy and hold six faults.
+* CI runs the patched copy's benches in place of the ECO steps, and took 13.4
+  minutes from a fresh clone on commit ``6129acd`` (19 passed).
+* The ECO flows of releases 1.2 and 1.3 stay in the tree outside the build
+  and CI; they run at commit ``e790cb2``.
+
 Release 1.4
 ===========
 
