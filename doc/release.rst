@@ -35,9 +35,11 @@ The levels were recorded by ``make signoff SIGNOFF_ARGS=--record`` (with
 ``GRADE=g1250`` and ``DERIVATIVE=compact``) at commits ``4256fd6``,
 ``fbe0142`` and ``1612a5c``, which differ only in documents, pictures and the
 other levels' views. Each ended in SIGNOFF PASS with 30 checks passed, and
-every own check passed. Their figures stand in ``runs/signoff.csv``. No
-clean clone rebuilt the layouts and no run with the release bars was made in
-this release.
+every own check passed. Their figures stand in ``runs/signoff.csv``. A clean
+clone of commit ``a17b5ff`` with ``build/`` empty rebuilt the three layouts
+to the same hashes and passed ``make signoff SIGNOFF_ARGS=--release`` for
+``harbory_sre`` whole: SIGNOFF PASS with 31 checks passed and every own
+check passing. The release bars were not run for the other two levels.
 
 .. list-table::
    :header-rows: 1

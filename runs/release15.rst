@@ -199,5 +199,19 @@ Not run or not covered
   gate and the sampling flop is not simulated; the plan requires 2 cycles.
 * The ring model of ``make model`` was not extended to continuing and urgent
   reads; the crossbar's assertions check them in every run.
-* No clean clone rebuilt the three layouts, and no run with the release bars
-  was made.
+* The release bars were run for ``harbory_sre`` only (below).
+
+Clean clone
+-----------
+
+A clean clone of commit ``a17b5ff`` with ``build/`` empty rebuilt the three
+layouts to ``62ae44b2521d``, ``af5320f97933`` and ``41fc242b7005``, the
+hashes of the recorded runs, and ran ``make signoff SIGNOFF_ARGS=--release``
+for the 1.125 GHz grade:
+
+::
+
+   SIGNOFF PASS harbory_sre: 31 passed; not applicable: frozen, antenna, levels
+
+Every own check of that make run passed. The two other levels were not run
+with the release bars.

@@ -530,3 +530,13 @@ beside this file.
      - 0
      - 25,929
      - ``release15.rst``
+   * - 1.5 release bars, 1.125 GHz
+     - clean clone of ``a17b5ff``
+     - ``make signoff`` ``--release``, PASS
+     - +51.7
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 25,937
+     - ``release15.rst``
