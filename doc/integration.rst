@@ -161,8 +161,13 @@ Port timing
      - 4.0 ns each way at 10 ns
      - ``BUFx4`` (LVT), 10 fF
 
-Every functional input and output is registered inside the block next to
-its pin, so the budgets stand whatever the block's internal timing does.
+The fill and replay pins (``fill_valid``, ``fill_port``, ``fill_data``,
+``fill_ready``, ``replay_valid``, ``replay_data`` and ``replay_ready``) are
+registered inside the block next to their pins, so their budgets stand
+whatever the block's internal timing does. The AHB-Lite pins pass through
+logic inside their 2.0 ns budgets. The address-phase inputs are decoded
+before the slave's phase register, and ``hreadyout``, ``hresp`` and
+``hrdata`` are decoded from registers.
 
 Model check margin
 ------------------

@@ -119,7 +119,8 @@ cycle t-3 (ready latency 3). The lane must take every vector for which
 ``replay_valid`` in every cycle, and the k-th vector of every port of a group
 is that port's replay cycle k. While ``replay_valid[p]`` is low,
 ``replay_data[p]`` holds the last vector sent, or zero after a restart or a
-core reset.
+core reset. ``replay_data`` is zero from the edge at which a core reset takes
+effect. In the cycle before that edge it can hold a vector that is not sent.
 
 A group in which any port's skew buffer is empty, or any port's lane is not
 ready, does not advance. No port of it sends a vector in that cycle.
@@ -127,11 +128,19 @@ ready, does not advance. No port of it sends a vector in that cycle.
 Register map
 ============
 
-All registers are 32 bits wide. Only word accesses (``hsize`` = 2) to
-word-aligned addresses are supported. Any other access, and any access to an
-address not listed, completes with an ERROR response and has no effect.
-Fabric-side registers answer with zero wait states. Core-side registers answer
-after the crossing handshake, with wait states.
+All registers are 32 bits wide. Bits outside the listed fields read as 0 and
+are ignored on write. Only word accesses (``hsize`` = 2) to word-aligned
+addresses are supported. Any other access, and any access to an address not
+listed, completes with an ERROR response and has no effect. Fabric-side
+registers answer with zero wait states. Core-side registers answer after the
+crossing handshake, with wait states.
+
+The ERROR comes at once for an access of another size or alignment, for an
+access to an unlisted address outside 0x100 to 0x1FF, for a write to ``ID``
+or ``LINK``, and for any access in 0x100 to 0x1FF while ``LINK.core_ready``
+is 0. A word access in 0x100 to 0x1FF that the core refuses (an unlisted
+address, a write to a read-only register, a refused ``GROUP`` or
+``RING_START``) gets its ERROR after the handshake.
 
 .. list-table:: Fabric-side registers
    :header-rows: 1
@@ -184,7 +193,7 @@ after the crossing handshake, with wait states.
      - ``GROUP``
      - RW
      - 0
-     - [3p+2:3p] group of port p; [31:24] read as 0
+     - [3p+2:3p] group of port p
    * - 0x110
      - ``FILL_HOLD``
      - RO
@@ -199,20 +208,22 @@ after the crossing handshake, with wait states.
      - ``RING_START[p]``
      - RW
      - 0
-     - [8:0] ring start word, bit 0 reads as 0; a write restarts port p
+     - [8:0] ring start word, bit 0 reads as 0 and is ignored on write; a
+       write restarts port p
    * - 0x1C0 + 4p
      - ``RING_STATUS[p]``
      - RO
      - 0
      - [9:0] write pointer, [19:10] read pointer, [26:20] skew-buffer entries,
-       [27] port p's format error flag, [31:28] read as 0
+       [27] port p's format error flag
 
 A read of a status register (``FILL_HOLD``, ``FORMAT_ERROR``, ``RING_STATUS``)
 returns the value that it holds in one core cycle after the start of the
 access, all fields from that cycle. The cycle ends at least 3 and less than 5
 ``hclk`` periods before the rising ``hclk`` edge that completes the read,
 because the value is held from that cycle while the acknowledge passes a
-two-flop synchronizer and the slave takes the value one cycle later. A write
+two-flop synchronizer and the slave takes the value one cycle later. A
+core-side write is applied in one core cycle of the same window. A write
 to a read-only register completes with ERROR and has no effect. A read of a
 write-only register returns 0 with OKAY. The pointers in ``RING_STATUS`` are
 10 bits, the word index and a wrap bit.
@@ -226,14 +237,15 @@ Core-side writes and their conditions
   old and its new group stopped. Otherwise no field changes and the write
   completes with ERROR.
 * ``RING_START[p]`` is applied only if the group of port p is stopped and no
-  restart of port p is in progress (8 core cycles). Otherwise it completes
-  with ERROR. The restart is described in the specification. Port p must be
-  restarted together with every port of its group that ``FILL_HOLD`` shows,
-  because that port's held beat holds p's new beats.
+  restart of port p is in progress (8 core cycles, always over before the
+  next command crosses). Otherwise it completes with ERROR. The restart is
+  described in the specification. Port p must be restarted together with
+  every port of its group that ``FILL_HOLD`` shows, because that port's held
+  beat holds p's new beats.
 * ``FORMAT_ERROR`` is always applied and completes with OKAY, also while the
   port's group runs, and replay is undisturbed. Bit p written as 1 clears port
   p's flag in the core cycle in which the command is applied, and a 0 leaves
-  it alone. Bits 31:8 are ignored.
+  it alone.
 
 Format error flag
 -----------------
@@ -331,7 +343,8 @@ Where requests meet
      - Not applied, ERROR response, replay continues undisturbed.
    * - AHB access to a core-side register while the core is in reset
      - ERROR response without a hang. Fabric-side registers answer normally.
-       ``LINK.core_ready`` reads 0.
+       ``LINK.core_ready`` reads 0 within three ``hclk`` periods of the core
+       reset taking effect.
    * - First AHB access after ``hresetn`` rises
      - Taken in the first cycle. A fabric-side access answers with zero wait
        states; a core-side access answers after at least 3 wait cycles and
@@ -344,11 +357,12 @@ Where requests meet
        Once ``LINK.core_ready`` reads 1, core-side accesses complete
        normally. ``core_ready`` rises 4 core cycles after the core reset
        ends.
-   * - ``hresetn`` falling while a core-side command is pending, at any
-       phase against ``hclk``
-     - The AHB transfer is abandoned. The command is executed at most once,
-       before the core sees the fabric reset, and never after it. A command
-       not yet issued when ``hresetn`` is first seen low is not issued.
+   * - A core-side access cut off by ``hresetn``, falling at any phase
+       against ``hclk``
+     - The access gets no response. Its command is executed once, before the
+       core sees the fabric reset, or not at all, and never later, so
+       software reads the registers back. A command not yet issued when
+       ``hresetn`` is first seen low is not issued.
    * - A command pending when the core resets
      - Completes with ERROR and is not executed, then or later. A command
        that was executed just before the reset, while its acknowledge was

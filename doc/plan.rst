@@ -85,8 +85,10 @@ reset, and the pins never change between clock edges. A beat or vector
 transferred in the cycle before ``fill_ready`` or ``replay_valid`` drops is
 part of the traffic that the reset then discards. ``core_clk`` must run while
 ``core_rst_n`` is low, and ``core_rst_n`` must stay low for at least 4 core
-cycles. Reset takes effect 3 cycles after ``core_rst_n`` falls and ends 3
-cycles after it rises. In ``test_mode`` the synchronizer is bypassed, so
+cycles. With n the first ``core_clk`` edge that samples ``core_rst_n`` low,
+``fill_ready`` and ``replay_valid`` are low from edge n+2 and the core is
+reset at edge n+3. With m the first edge that samples it high, ``fill_ready``
+rises at edge m+3. In ``test_mode`` the synchronizer is bypassed, so
 ``core_rst_n`` drives both signals directly and the tester controls reset.
 
 ``hresetn`` may be asserted at any time, as AHB-Lite allows, for at least 2
@@ -275,7 +277,8 @@ first record that starts in the beat, or continues into it, begins. Beats are
 sent in non-decreasing need time across ports. A long delta therefore travels
 ahead of the dense traffic of other ports that replays during its wait. A beat
 of a port in a group that has not started has need time zero, so a group is
-preloaded before the traffic of groups that run.
+preloaded before the traffic of groups that run. Need times of different
+groups compare in core cycles, each counted from its group's ``START``.
 
 Under this order a ring is full only while its port is ahead of the replay by
 4 KB. The held stream then waits for that port to replay, which it does,
@@ -498,6 +501,15 @@ Throughput
 
 A port delivers one vector a cycle while its log averages 16 bits or less per
 vector, which is the fill stream of 128 bits a cycle shared by eight ports.
+The average is taken over a burst and the waits after it, and a burst may run
+at most 64 records, the skew buffer's entries, ahead of what the fetch
+delivers in its replay cycles. Over a whole log the average bounds nothing,
+because a long burst of heavy records outruns the skew buffer whatever wait
+follows. Delta-1 records of 11 bytes fall behind the fetch by 3 records in
+11 cycles, so the bound admits bursts of up to about 234 of them with their
+waits. A burst of 200 lies within it and one of 250 does not. These burst
+lengths are derived from the bound and were not run.
+
 Buffered incompressible records (11 bytes each) replay at 8 vectors per 11
 cycles, which needs one word a cycle, so ``RETURN_DEPTH`` is at least 8. This
 holds for every port whatever the other ports and the fill stream do, because
@@ -688,9 +700,9 @@ Shift mode
 In the ``shift`` mode both clocks run at 10 ns, and ``scan_en`` and
 ``test_mode`` are held high. ``scan_in`` and the functional inputs have an
 input budget of 4.0 ns and ``scan_out`` and the functional outputs an output
-budget of 4.0 ns, which leaves the tester 60% of the period for its own
-pin timing and wiring. The shift paths are short flop-to-flop hops, so hold,
-not setup, is the concern in this mode.
+budget of 4.0 ns, which is the tester's share, 40% of the 10 ns period, for
+its own pin timing and wiring. The shift paths are short flop-to-flop hops,
+so hold, not setup, is the concern in this mode.
 
 Speed grade 1.25 GHz
 ====================
