@@ -297,8 +297,9 @@ integration:
   writes and their conditions).
 * A port of buffered 11-byte records replays at 8 vectors per 11 cycles
   beside the fill at full rate and beside other replaying ports. Only the
-  timing of bank arbitration changes; the replayed data and every register
-  are as before (``interface.rst``, Where requests meet).
+  timing of bank arbitration changes, and ``fill_ready`` can now drop, with
+  ``FILL_HOLD`` 0, while urgent reads hold the fill. The replayed data and
+  every register are as before (``interface.rst``, Where requests meet).
 * The abstract and the pin order of each level are those of release 1.4 but
   for their first line, which names the new layout: ``make
   check_same_abstract`` compares both grades and ``make derivative_pin_order

@@ -108,7 +108,9 @@ non-decreasing need time across ports).
 
 ``fill_ready`` is low while the core is in reset, from the cycle before the
 reset takes effect. It can drop for any port's full ring, and ``FILL_HOLD``
-shows which port's ring holds it.
+shows which port's ring holds it. It can also drop, with ``FILL_HOLD`` 0,
+while an urgent read holds the pair of the oldest beat (specification, Bank
+arbitration).
 
 Replay ports
 ============

@@ -234,11 +234,11 @@ urgent and the fill yields to them too. A port that still holds 8 or more
 entries can lose a cycle to the fill, which its skew buffer absorbs.
 
 An urgent stream holds a pair for at most two cycles as it passes. With one
-urgent stream the second beat passes the held one, and the fill keeps full
-rate (the incompressible run of the testbench). Several urgent streams at once
-can hold the fill below full rate while they last. Their ports replay records
-of more than 16 bits a vector from their rings, outside the sustained class,
-and each stream lasts at most the 512 words of its ring.
+urgent stream the second beat passes the held one when it belongs to another
+port, and the other ports' beats keep full rate (the incompressible run of the
+testbench). Several urgent streams at once, or one followed by its own port's
+beats, can hold the fill below full rate for as long as their reads are
+urgent, in a burst of the sustained class as well.
 
 Fill writer
 ===========
@@ -505,10 +505,9 @@ The average is taken over a burst and the waits after it, and a burst may run
 at most 64 records, the skew buffer's entries, ahead of what the fetch
 delivers in its replay cycles. Over a whole log the average bounds nothing,
 because a long burst of heavy records outruns the skew buffer whatever wait
-follows. Delta-1 records of 11 bytes fall behind the fetch by 3 records in
-11 cycles, so the bound admits bursts of up to about 234 of them with their
-waits. A burst of 200 lies within it and one of 250 does not. These burst
-lengths are derived from the bound and were not run.
+follows. With every port in such a burst at once, the block holds one vector
+a cycle with bursts of up to 100 delta-1 records of 11 bytes and their waits;
+at 120 and more it can miss.
 
 Buffered incompressible records (11 bytes each) replay at 8 vectors per 11
 cycles, which needs one word a cycle, so ``RETURN_DEPTH`` is at least 8. This
