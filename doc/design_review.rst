@@ -562,11 +562,12 @@ are estimates.
        27). Eight urgent streams at equal pointers hold every pair.
      - high
      - While an urgent read holds the oldest beat's pair, the second beat of
-       another port is written alone. One stream then leaves the fill at
-       full rate. Several urgent streams can still hold it below full rate
-       (the model gives 95% with two and 45% with four). The plan states
-       this as a limit: those ports replay from their rings outside the
-       sustained class, and each stream lasts at most 512 words.
+       another port is written alone. One stream then leaves the other
+       ports' beats at full rate. Several urgent streams (the model gives
+       95% with two and 45% with four), or one followed by its own port's
+       beats, can hold the fill below full rate for as long as their reads
+       are urgent, in the sustained class too, and ``fill_ready`` then
+       drops with ``FILL_HOLD`` 0 (plan, Bank arbitration).
      - ``incompressible`` case beside the fill, which fails when
        ``fill_ready`` drops while the busy port is measured; several urgent
        streams are not run
